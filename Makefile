@@ -43,7 +43,7 @@ define stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final eco gds views picture readme-picture check density clock-figures equiv equiv-final early ci ci-revision-a model bench mutants signoff clean FORCE
+.PHONY: all synth floorplan place cts route final eco gds views picture readme-picture check density clock-figures equiv equiv-final early ci ci-revision-a model bench mutants signoff signoff-build-a signoff-build-b signoff-run-a signoff-own-checks clean FORCE
 
 all: final
 
@@ -322,27 +322,39 @@ echo "$(1): $$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
-# Both revisions rebuilt to GDS, revision B through its patch, then each whole sign-off run and
-# every script of our own: floorplan and flow checks (utilization among them), cell counts and
-# SLVT, region density, clock figures, equivalence, scan shift and four-state simulation, the views
-# with their check, and revision B's DEF comparison. Any failure makes the target fail, after the
-# rest has run. SIGNOFF_ARGS=--record records the figures.
+# Both revisions rebuilt to GDS side by side from revision A's floorplan, revision B through its
+# patch; then revision A's whole sign-off run beside every script of our own on both revisions:
+# floorplan and flow checks (utilization among them), cell counts and SLVT, region density, clock
+# figures, equivalence, scan shift and four-state simulation, the views with their check, and
+# revision B's DEF comparison; then revision B's whole run, so that one whole run goes at a time.
+# Any failure makes the target fail, after the rest has run. SIGNOFF_ARGS=--record records the
+# figures, SIGNOFF_ARGS=--release runs the release bars.
 SIGNOFF_ARGS ?=
 OWN_CHECKS = check density clock-figures equiv-final scan-sim xprop-sim views
 
 signoff:
 	@status=0; \
-	$(MAKE) final gds || status=1; \
-	{ $(MAKE) revb-design && $(REVB_MAKE) final gds; } || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	$(PYTHON) scripts/check_cells.py $(BUILD)/final.def || status=1; \
+	$(MAKE) floorplan || status=1; \
+	$(MAKE) -k -j2 signoff-build-a signoff-build-b || status=1; \
+	$(MAKE) -k -j2 signoff-run-a signoff-own-checks || status=1; \
 	signoff run $(REVB_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(REVB_MAKE) -k DFT_DIR=build/dft_revb $(OWN_CHECKS) || status=1; \
-	$(PYTHON) scripts/check_cells.py $(REVB_BUILD)/final.def || status=1; \
-	$(MAKE) revb-def-compare revb-def-compare-test || status=1; \
 	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASSED"; else echo "MAKE SIGNOFF FAILED"; fi; \
 	exit $$status
+
+signoff-build-a:
+	$(MAKE) final gds
+
+signoff-build-b:
+	$(MAKE) revb-design
+	$(REVB_MAKE) final gds
+
+signoff-run-a:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-own-checks:
+	$(call run_steps,own checks,"$(MAKE) -k $(OWN_CHECKS)" "$(PYTHON) scripts/check_cells.py $(BUILD)/final.def" \
+		"$(REVB_MAKE) -k DFT_DIR=build/dft_revb $(OWN_CHECKS)" "$(PYTHON) scripts/check_cells.py $(REVB_BUILD)/final.def" \
+		"$(MAKE) revb-def-compare" "$(MAKE) revb-def-compare-test")
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(DESIGN) build/signoff/$(DESIGN).early
