@@ -4,11 +4,10 @@ Runs
 One row per run that decided something. Figures are at SS in mode ``func`` unless marked.
 Area is the standard-cell count and the utilization over the L.
 
-The commit identifiers in this table and in the records of 2026-12-22 and 2026-12-23 name
-commits of an earlier history of this repository that did not land. Its sources were committed
-again, file for file, as the first commits of the present history; the layout built from them
-gives the same flow figures as the last row (rc3). Runs from the present history name its own
-commits.
+The commit identifiers of the rows up to rc3, and in the records that those rows name, belong to
+an earlier history of this repository that did not land. Its sources were committed again, file
+for file, as the first commits of the present history; the layout built from them gives the same
+flow figures as rc3. The later rows and their records name commits of the present history.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +172,23 @@ commits.
      - 0
      - as rb2
      - Revision B on revision A's floorplan
+   * - Release 1.0, revision A rebuilt on a fresh clone
+     - 549c1c3
+     - final, GDS, whole sign-off with the release bars: SIGNOFF PASS
+     - sign-off +20.8
+     - 0
+     - sign-off +2.6 FF
+     - not read
+     - 0 (sign-off)
+     - 100,041 synthesized, 141,889 final
+     - Release 1.0: make signoff on a fresh clone
+   * - Release 1.0, revision B rebuilt on a fresh clone
+     - 549c1c3
+     - final, GDS, whole sign-off with the release bars: SIGNOFF PASS
+     - sign-off +7.8
+     - 0
+     - sign-off +8.2 FF
+     - not read
+     - 0 (sign-off)
+     - 105,296 synthesized, 151,784 final
+     - Release 1.0: make signoff on a fresh clone

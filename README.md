@@ -16,23 +16,44 @@ on the same floorplan, is doc/layout_revb.png (rb2, `make DESIGN=planet_p2p_revb
 
 ## Status
 
-Both revisions are **signed off**.
+Both revisions are **signed off**. **Release 1.0** is the commit that the annotated tag `v1.0`
+names. Its design files (RTL, patch, bench, constraints, flow, scripts and sign-off
+configuration) are those of commit 549c1c3, which `make signoff` ran; the release commit adds
+only this README and the records in runs/.
 
-- Revision A: the whole `signoff` run on the routed layout of commit 62c4dce (build rc4) ended in
-  SIGNOFF PASS, and so did a second whole run on the same layout against the lock that adds the
-  outline (commit 78ffa0e). Its RTL (commit 551dee8), constraints, flow and scripts are frozen.
+- `make signoff SIGNOFF_ARGS=--release` ran once on a fresh clone of commit 549c1c3 with an empty
+  build folder. It rebuilt both revisions to GDS, ran both whole sign-off runs with the release
+  bars and every script of our own, and passed in 4 h 6 min: SIGNOFF PASS for `planet_p2p` (29
+  passed) and for `planet_p2p_revb` (30 passed), nothing open, own checks 6 of 6
+  (runs: Release 1.0, make signoff on a fresh clone). The rebuilds give the figures of rc4 and rb2:
+  every figure that runs/signoff.csv records came back within the `record` check's 2%, and the
+  tables' sign-off figures to the digits shown.
+- Revision A: before that, the whole `signoff` run on the routed layout of commit 62c4dce (build
+  rc4) ended in SIGNOFF PASS, and so did a second whole run on the same layout against the lock
+  that adds the outline (commit 78ffa0e). Its RTL (commit 551dee8), constraints, flow and
+  scripts are frozen.
 - Revision B: the whole `signoff run signoff/planet_p2p_revb.toml --record` on the routed layout
   rb2 (sources and flow of commit 0bf2c98, run from commit 900a43a) ended in SIGNOFF PASS with
   29 checks passed, including the frozen floorplan against revision A's. The bench then gained
   the error cases and the APB-reset cuts of commit b4b3897, and bench, netlist simulation,
   coverage and mutants were run again on rb2 with `--record`: all pass, figures unchanged.
-- CI runs both revisions (`make ci`). Run in sequence on a fresh clone of commit b4b3897 with an
-  empty HOME, revision A's steps gave 8 passed and revision B's 11 passed, 0 failed, in 79 min
-  beside a sign-off run; CI runs them side by side.
+- CI runs both revisions side by side (`make ci`); on commit 6c7810e it passed in 41 min.
 
-Open: `make signoff` (both revisions rebuilt and both whole sign-off runs, over four hours) has
-not yet been run on a fresh clone, `signoff run --release` has not been run for either
-revision, and so release 1.0 and its tag are not made yet.
+Open, none of it a sign-off item:
+
+- A group or matrix write cut by `presetn` may or may not be made, and revision B's bench
+  accepts either, but only "made" has ever been seen. The RTL explains it: `presetn` reaches the
+  core through two `pclk` and two `clk` synchronizer stages, at least one `pclk` cycle after it
+  falls, while a completed COMMAND reaches its pipe within a few `clk` cycles. "Not made" cannot
+  occur in this design, so no run produces it.
+- Two flow files stay as they are because revision A's flow is frozen and both are inputs of
+  its stage stamps: revision B's floorplan script repeats the netlist-loading lines of revision
+  A's, and the views script is hashed into every stage stamp, so a change to it would rebuild
+  both layouts.
+- Revision B's DEF comparison and the views check each read DEF sections with a loop of their
+  own, and the views check has two read-until loops.
+- Estimates the sign-off rests on are listed in doc/integration.rst: typical-only memory
+  views, memories without GDS, and LVS that traces metal to the cells' pins.
 
 Figures come from the runs that the tables name, each with its commit in runs/runs.rst; runs/
 holds the run table and a record of each run.
@@ -104,7 +125,7 @@ flow against sign-off", which explains the ECO hook that revision B alone uses.
 | `make revb` | Revision B: the patched copy of the sources, synthesis, the flow from revision A's floorplan DEF to GDS, the checks and the DEF comparison. `make DESIGN=planet_p2p_revb TARGET` runs any other target for revision B. |
 | `make views` | Hand-off views of the signed-off database (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC) and their check. |
 | `make density clock-figures` | Cell density of each floorplan region, and the clock tree's insertion delay and skew. |
-| `make signoff` | Both revisions rebuilt to GDS, both whole sign-off runs and every check of our own. |
+| `make signoff` | Both revisions rebuilt to GDS side by side, both whole sign-off runs one after the other and every check of our own; `SIGNOFF_ARGS=--release` adds the release bars, `--record` records the figures. It took 4 h 6 min in the run of release 1.0. |
 | `make scan-sim xprop-sim` | Scan shift through every chain and the four-state reset run, on the routed netlist. |
 | `make model` | The two Murphi models (needs the Debian package `rumur`), outside CI. |
 
