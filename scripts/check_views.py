@@ -7,6 +7,8 @@ from collections import Counter, defaultdict
 from decimal import Decimal, InvalidOperation
 from pathlib import Path
 
+from def_sections import DefError, Section
+
 TOLERANCE_PS = 5.0
 CORNERS = ("slow", "fast")
 SHOWN = 20  # failures printed of each kind
@@ -58,13 +60,18 @@ class TokenStream:
         if found != word:
             self.fail(f"'{word}' expected, found '{found}'")
 
-    def statement(self):
+    def until(self, end, skip=()):
+        """The words up to the next `end`, which is read too, leaving out those in `skip`."""
         words = []
         while True:
             word = self.next()
-            if word == ";":
+            if word == end:
                 return words
-            words.append(word)
+            if word not in skip:
+                words.append(word)
+
+    def statement(self):
+        return self.until(";")
 
 
 def microns(stream, text, units):
@@ -188,62 +195,51 @@ ORIENTATIONS = {
 }
 
 
-def read_def(path, black_box):
+def read_def_header(path):
+    """UNITS and DIEAREA, which stand before the first section."""
     header = {}
-    ended = set()
-    memories = 0
-    pins_text = []
     with open(path) as design:
-        section = None
         for line in design:
             words = line.split()
             if not words:
                 continue
-            if section and words[:2] == ["END", section]:
-                ended.add(section)
-                section = None
-                if ended == {"COMPONENTS", "PINS"}:
-                    break
-            elif section == "PINS":
-                pins_text.append(line)
-            elif section == "COMPONENTS":
-                if words[0] == "-" and len(words) > 2 and black_box.search(words[2]):
-                    memories += 1
-            elif words[0] == "UNITS":
+            if words[0] in ("COMPONENTS", "PINS"):
+                break
+            if words[0] == "UNITS":
                 header["units"] = int(words[3])
             elif words[0] == "DIEAREA":
                 points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
                 header["die"] = [(int(x), int(y)) for x, y in points]
-            elif words[0] in ("COMPONENTS", "PINS"):
-                section = words[0]
-                header[section] = int(words[1])
     for key in ("units", "die"):
         if key not in header:
             raise Unreadable(f"{path}: no {key.upper()} statement")
-    for section in ("COMPONENTS", "PINS"):
-        if section not in ended:
-            raise Unreadable(f"{path}: no complete {section} section")
-    pins = read_def_pins(path, "".join(pins_text))
-    if len(pins) != header["PINS"]:
-        raise Unreadable(f"{path}: PINS {header['PINS']} announced, {len(pins)} read")
+    return header
+
+
+def read_def(path, black_box):
+    header = read_def_header(path)
+    memories = sum(1 for _, words in Section(path, "COMPONENTS")
+                   if words[0] == "-" and len(words) > 2 and black_box.search(words[2]))
+    section = Section(path, "PINS")
+    pins = read_def_pins(path, section)
+    if len(pins) != section.announced:
+        raise Unreadable(f"{path}: PINS {section.announced} announced, {len(pins)} read")
     return header, pins, memories
 
 
-def read_def_pins(path, text):
+def read_def_pins(path, statements):
     pins = {}
-    for statement in text.split(";"):
-        words = statement.replace("(", " ( ").replace(")", " ) ").split()
-        if not words:
-            continue
+    for number, words in statements:
+        where = f"{path}:{number}"
         if words[0] != "-" or len(words) < 2:
-            raise Unreadable(f"{path}: pin statement expected, found '{' '.join(words[:6])}'")
+            raise Unreadable(f"{where}: pin statement expected, found '{' '.join(words[:6])}'")
         name = words[1]
         pin = {"direction": None, "use": None, "shapes": []}
         ports = [{"shapes": [], "place": None}]
         index = 2
         while index < len(words):
             if words[index] != "+":
-                raise Unreadable(f"{path}: pin {name}: '+' expected, found '{words[index]}'")
+                raise Unreadable(f"{where}: pin {name}: '+' expected, found '{words[index]}'")
             keyword = words[index + 1]
             index += 2
             if keyword == "NET":
@@ -263,20 +259,20 @@ def read_def_pins(path, text):
                     index += 2
                 corners = [word for word in words[index:index + 8] if word not in ("(", ")")]
                 if words[index] != "(" or len(corners) != 4:
-                    raise Unreadable(f"{path}: pin {name}: LAYER {layer} ( x y ) ( x y ) expected")
+                    raise Unreadable(f"{where}: pin {name}: LAYER {layer} ( x y ) ( x y ) expected")
                 ports[-1]["shapes"].append((layer, *map(int, corners)))
                 index += 8
             elif keyword in ("PLACED", "FIXED", "COVER"):
                 x, y, orientation = words[index + 1], words[index + 2], words[index + 4]
                 if orientation not in ORIENTATIONS:
-                    raise Unreadable(f"{path}: pin {name}: orientation '{orientation}'")
+                    raise Unreadable(f"{where}: pin {name}: orientation '{orientation}'")
                 ports[-1]["place"] = (int(x), int(y), orientation)
                 index += 5
             else:
-                raise Unreadable(f"{path}: pin {name}: '+ {keyword}' is not read")
+                raise Unreadable(f"{where}: pin {name}: '+ {keyword}' is not read")
         for port in ports:
             if port["shapes"] and port["place"] is None:
-                raise Unreadable(f"{path}: pin {name} has shapes but no place")
+                raise Unreadable(f"{where}: pin {name} has shapes but no place")
             for layer, x1, y1, x2, y2 in port["shapes"]:
                 pin["shapes"].append((layer, *placed(port["place"], x1, y1, x2, y2)))
         pin["shapes"].sort()
@@ -407,13 +403,7 @@ def read_group(stream, kind, arguments):
 
 
 def read_arguments(stream):
-    values = []
-    while True:
-        word = stream.next()
-        if word == ")":
-            return values
-        if word != ",":
-            values.append(unquote(word))
+    return [unquote(word) for word in stream.until(")", skip=(",",))]
 
 
 def numbers(text):
@@ -735,7 +725,7 @@ def main():
             compare_timing(corner, model, skipped, block, exceptions, problems)
         check_sections(views, args.top, model_sdc, problems)
         check_gds(views / f"{args.top}.gds", args.top, black_box, memories, problems)
-    except (Unreadable, OSError, UnicodeDecodeError) as error:
+    except (Unreadable, DefError, OSError, UnicodeDecodeError) as error:
         print(f"FAIL {error}")
         print("VIEWS CHECK FAILED: unreadable input")
         return 1

@@ -11,6 +11,10 @@ a statement in the two sections that does not parse.
 import argparse
 import sys
 from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from def_sections import DefError, Section  # noqa: E402
 
 MACRO_MASTERS = ("fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64")
 SUPPLY_NETS = ("VDD", "VSS")
@@ -19,62 +23,33 @@ PLACEMENTS = {"PLACED", "FIXED", "COVER"}
 SHOWN = 10
 
 
-class ParseError(Exception):
-    pass
-
-
-def statements(path, section):
-    """Yields the token lists of the section's statements, each up to its ';'."""
-    inside = False
-    tokens = []
-    with open(path) as def_file:
-        for number, line in enumerate(def_file, 1):
-            if not inside:
-                inside = line.startswith(section + " ")
-                continue
-            words = line.split()
-            if words[:2] == ["END", section]:
-                if tokens:
-                    raise ParseError(f"{path}:{number}: statement without ';' before END {section}")
-                return
-            for word in words:
-                if word == ";":
-                    yield number, tokens
-                    tokens = []
-                else:
-                    tokens.append(word)
-    if inside:
-        raise ParseError(f"{path}: {section} section is not closed")
-    raise ParseError(f"{path}: no {section} section")
-
-
 def integer(token, where):
     try:
         return int(token)
     except ValueError:
-        raise ParseError(f"{where}: '{token}' is not a number") from None
+        raise DefError(f"{where}: '{token}' is not a number") from None
 
 
 def closing(tokens, index, where):
     try:
         return tokens.index(")", index)
     except ValueError:
-        raise ParseError(f"{where}: '(' without ')'") from None
+        raise DefError(f"{where}: '(' without ')'") from None
 
 
 def read_point(tokens, index, last, where):
     """Reads '( x y [ext] )' at index, with '*' for the last point's value."""
     if tokens[index] != "(":
-        raise ParseError(f"{where}: expected '(' at '{tokens[index]}'")
+        raise DefError(f"{where}: expected '(' at '{tokens[index]}'")
     close = closing(tokens, index, where)
     values = tokens[index + 1:close]
     if len(values) not in (2, 3):
-        raise ParseError(f"{where}: bad point {' '.join(tokens[index:index + 5])}")
+        raise DefError(f"{where}: bad point {' '.join(tokens[index:index + 5])}")
     point = []
     for axis, token in enumerate(values[:2]):
         if token == "*":
             if last is None:
-                raise ParseError(f"{where}: '*' in a first point")
+                raise DefError(f"{where}: '*' in a first point")
             point.append(last[axis])
         else:
             point.append(integer(token, where))
@@ -85,31 +60,31 @@ def read_point(tokens, index, last, where):
 
 def macros(path, masters):
     placed = {}
-    for number, tokens in statements(path, "COMPONENTS"):
+    for number, tokens in Section(path, "COMPONENTS"):
         where = f"{path}:{number}"
         if len(tokens) < 3 or tokens[0] != "-":
-            raise ParseError(f"{where}: bad component {' '.join(tokens[:4])}")
+            raise DefError(f"{where}: bad component {' '.join(tokens[:4])}")
         name, master = tokens[1], tokens[2]
         place = None
         index = 3
         while index < len(tokens):
             if tokens[index] != "+" or index + 1 >= len(tokens):
-                raise ParseError(f"{where}: unexpected '{tokens[index]}' in component {name}")
+                raise DefError(f"{where}: unexpected '{tokens[index]}' in component {name}")
             keyword = tokens[index + 1]
             index += 2
             if keyword in PLACEMENTS:
                 point, index = read_point(tokens, index, None, where)
                 if index >= len(tokens) or tokens[index] not in ORIENTATIONS:
-                    raise ParseError(f"{where}: component {name} has no orientation")
+                    raise DefError(f"{where}: component {name} has no orientation")
                 place = (point[0], point[1], tokens[index])
                 index += 1
             elif keyword in ("SOURCE", "WEIGHT", "REGION"):
                 index += 1
             elif keyword != "UNPLACED":
-                raise ParseError(f"{where}: component keyword {keyword} is not read")
+                raise DefError(f"{where}: component keyword {keyword} is not read")
         if master in masters:
             if name in placed:
-                raise ParseError(f"{where}: macro {name} twice")
+                raise DefError(f"{where}: macro {name} twice")
             placed[name] = (master,) + (place or ("unplaced",))
     return placed
 
@@ -118,10 +93,10 @@ def supply_paths(path, nets):
     """Returns a Counter of (net, layer, width, shape, elements) for each routed path of the nets."""
     paths = Counter()
     seen = set()
-    for number, tokens in statements(path, "SPECIALNETS"):
+    for number, tokens in Section(path, "SPECIALNETS"):
         where = f"{path}:{number}"
         if len(tokens) < 2 or tokens[0] != "-":
-            raise ParseError(f"{where}: bad special net {' '.join(tokens[:4])}")
+            raise DefError(f"{where}: bad special net {' '.join(tokens[:4])}")
         net = tokens[1]
         seen.add(net)
         index = 2
@@ -130,7 +105,7 @@ def supply_paths(path, nets):
         routed = []
         while index < len(tokens):
             if tokens[index] != "+" or index + 1 >= len(tokens):
-                raise ParseError(f"{where}: unexpected '{tokens[index]}' in special net {net}")
+                raise DefError(f"{where}: unexpected '{tokens[index]}' in special net {net}")
             keyword = tokens[index + 1]
             index += 2
             if keyword in ("USE", "SOURCE", "WEIGHT"):
@@ -144,14 +119,14 @@ def supply_paths(path, nets):
                 routed.append(tokens[index:end])
                 index = end
             else:
-                raise ParseError(f"{where}: special net keyword {keyword} is not read")
+                raise DefError(f"{where}: special net keyword {keyword} is not read")
         for wiring in routed:
             for item in split_paths(wiring, where):
                 if net in nets:
                     paths[(net,) + item] += 1
     missing = [net for net in nets if net not in seen]
     if missing:
-        raise ParseError(f"{path}: no special net {', '.join(missing)}")
+        raise DefError(f"{path}: no special net {', '.join(missing)}")
     return paths
 
 
@@ -165,13 +140,13 @@ def split_paths(tokens, where):
             pieces[-1].append(token)
     for piece in pieces:
         if len(piece) < 3:
-            raise ParseError(f"{where}: short path {' '.join(piece)}")
+            raise DefError(f"{where}: short path {' '.join(piece)}")
         layer, width = piece[0], integer(piece[1], where)
         shape = ""
         index = 2
         while index < len(piece) and piece[index] == "+":
             if index + 2 >= len(piece) or piece[index + 1] not in ("SHAPE", "MASK", "STYLE"):
-                raise ParseError(f"{where}: path option {' '.join(piece[index:index + 2])} is not read")
+                raise DefError(f"{where}: path option {' '.join(piece[index:index + 2])} is not read")
             if piece[index + 1] == "SHAPE":
                 shape = piece[index + 2]
             index += 3
@@ -183,12 +158,12 @@ def split_paths(tokens, where):
                 last, index = read_point(piece, index, last, where)
                 elements.append(last)
             elif token in ("+", ")", "DO", "BY", "STEP") or token[0].isdigit() or last is None:
-                raise ParseError(f"{where}: path element {' '.join(piece[index:index + 3])} is not read")
+                raise DefError(f"{where}: path element {' '.join(piece[index:index + 3])} is not read")
             else:
                 elements.append(token)
                 index += 1
         if not elements:
-            raise ParseError(f"{where}: path on {layer} has no points")
+            raise DefError(f"{where}: path on {layer} has no points")
         yield layer, width, shape, tuple(elements)
 
 
@@ -241,7 +216,7 @@ def main():
     try:
         placed = [macros(path, set(args.masters)) for path in names]
         grids = [supply_paths(path, args.nets) for path in names]
-    except (OSError, ParseError, UnicodeDecodeError) as error:
+    except (OSError, DefError, UnicodeDecodeError) as error:
         print(f"compare_def: {error}")
         return 2
 

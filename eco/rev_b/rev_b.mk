@@ -92,14 +92,17 @@ define expect_compare
 	echo "$(2): exit $$code as expected"
 endef
 
-# A moved macro and a moved strap must each show as a difference (exit 1), not as a parse failure
-revb-def-compare-test: $(REVB_START_DEF) eco/rev_b/compare_def.py eco/rev_b/shift_def.py
+# A moved macro and a moved strap must each show as a difference (exit 1), not as a parse failure,
+# and a DEF cut off inside SPECIALNETS as one that cannot be read (exit 2)
+revb-def-compare-test: $(REVB_START_DEF) eco/rev_b/compare_def.py eco/rev_b/shift_def.py scripts/def_sections.py
 	@mkdir -p $(REVB_COMPARE)
 	$(PYTHON) eco/rev_b/shift_def.py $(REVB_START_DEF) $(REVB_COMPARE)/macro_moved.def --macro --dx 0.432
 	$(PYTHON) eco/rev_b/shift_def.py $(REVB_START_DEF) $(REVB_COMPARE)/strap_moved.def --strap M9 --dx 1.08
+	sed '/^END SPECIALNETS/,$$d' $(REVB_START_DEF) > $(REVB_COMPARE)/cut_off.def
 	$(call expect_compare,0,unmodified,$(REVA_BUILD)/2_floorplan.def,$(REVB_START_DEF))
 	$(call expect_compare,1,macro_moved,$(REVB_START_DEF),$(REVB_COMPARE)/macro_moved.def)
 	$(call expect_compare,1,strap_moved,$(REVB_START_DEF),$(REVB_COMPARE)/strap_moved.def)
+	$(call expect_compare,2,cut_off,$(REVB_START_DEF),$(REVB_COMPARE)/cut_off.def)
 
 # SIGN-OFF
 revb-frozen: $(REVB_DESIGN_FILE)

@@ -16,10 +16,13 @@ on the same floorplan, is doc/layout_revb.png (rb2, `make DESIGN=planet_p2p_revb
 
 ## Status
 
-Both revisions are **signed off**. **Release 1.0** is the commit that the annotated tag `v1.0`
-names. Its design files (RTL, patch, bench, constraints, flow, scripts and sign-off
+Both revisions are **signed off**. **Release 1.0** is commit 9120e1a, which the annotated tag
+`v1.0` names. Its design files (RTL, patch, bench, constraints, flow, scripts and sign-off
 configuration) are those of commit 549c1c3, which `make signoff` ran; the release commit adds
-only this README and the records in runs/.
+only the README and the records in runs/. Since the release, revision B's DEF comparison and the
+views check read DEF sections with one shared reader, and the comparison's test also sees a
+cut-off DEF refused; both checks and their failing tests were run again on the release's
+layouts and passed, with the same reports but for the paths.
 
 - `make signoff SIGNOFF_ARGS=--release` ran once on a fresh clone of commit 549c1c3 with an empty
   build folder. It rebuilt both revisions to GDS, ran both whole sign-off runs with the release
@@ -50,8 +53,6 @@ Open, none of it a sign-off item:
   its stage stamps: revision B's floorplan script repeats the netlist-loading lines of revision
   A's, and the views script is hashed into every stage stamp, so a change to it would rebuild
   both layouts.
-- Revision B's DEF comparison and the views check each read DEF sections with a loop of their
-  own, and the views check has two read-until loops.
 - Estimates the sign-off rests on are listed in doc/integration.rst: typical-only memory
   views, memories without GDS, and LVS that traces metal to the cells' pins.
 
