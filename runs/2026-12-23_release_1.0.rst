@@ -73,3 +73,13 @@ while revision A's sign-off ran:
   A's floorplan, and its test saw it fail on a moved macro and on a moved strap.
 
 The memory in use on the machine peaked at 26.8 GB, read once a minute.
+
+After the release
+-----------------
+
+Commit 8a50f81 gave revision B's DEF comparison and the views check one DEF section reader, and
+the next commit makes that reader split only the lines of the section it reads. With the latter,
+``make views-check views-check-test`` for both revisions and ``make revb-def-compare
+revb-def-compare-test`` ran again on the release's layouts and passed. The reports equal those of
+the release run but for the paths, and the comparison's test now also sees a DEF cut off inside
+SPECIALNETS refused (exit 2). The views check also refused a final DEF cut off inside PINS.

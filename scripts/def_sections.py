@@ -33,6 +33,9 @@ class Section:
         first = None
         with open(self.path) as design:
             for number, line in enumerate(design, 1):
+                # Lines before the section are only looked at, not split
+                if not inside and not line.lstrip().startswith(self.name):
+                    continue
                 line_words = words_of(line)
                 if not inside:
                     if line_words[:1] == [self.name]:
