@@ -17,7 +17,7 @@ planet_p2p,exceptions,11
 planet_p2p,hold_slack_ns,0.002641
 planet_p2p,max_delays_ns,0.714
 planet_p2p,period_ns,0.714
-planet_p2p,power_mw,405.39
+planet_p2p,power_mw,426.353
 planet_p2p,setup_slack_ns,0.020754
 planet_p2p,synth_cells,100041
 planet_p2p,timed_endpoints,136083
