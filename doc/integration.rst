@@ -106,15 +106,23 @@ revision must balance to the revision that it builds.
 Power and supply
 ----------------
 
-Power on the workload run of the bench at 714 ps, at sign-off's corner, is 405.4 mW for
-revision A and 408.4 mW for revision B, 322.8 and 323.0 mW of it in the memories. The memories'
-share is the specification's stated power of each macro (3, 2 and 1.5 mW), because their views
-carry no power. The block's own static IR drop, fed from its M9 straps as the chip's bumps would
-feed them, is 2.19% (VDD) and 2.27% (VSS) on revision A and 2.08% and 2.23% on revision B,
-against the 3% limit of each rail. Drops of the levels add, so the chip's grid and bumps have
-what is left of the 3% at the block's M9 pins: 0.81 points of VDD and 0.73 of VSS with revision
-A, 0.92 and 0.77 with revision B. Both figures rest on the macros' stated power and typical-only views, so they are
-estimates.
+Power is judged on the sustained part of the bench's workload run, between its start and end
+marks, where every pipe takes a descriptor each cycle. At 714 ps and sign-off's corner it is
+426.35 mW for revision A (rc4) and 431.91 mW for revision B of release 1.0 (rb2). Over the whole
+run, which is mostly set-up and idle, the same layouts read 405.4 and 408.4 mW.
+
+The memories take 324.3 mW of revision A's figure in two parts. Their Liberty views carry
+248.3 mW, nearly all of it the energy of the clock pins at every edge (183.9 mW in the 24
+hold-queue register files, 32.3 mW in the route tables and 32.0 mW in the maps). Sign-off adds
+the specification's stated power of each memory (3, 2 and 1.5 mW, 76.0 mW in all) on top. The
+IR analysis carries both parts, which is more than the specification's assumption of 3, 2 and
+1.5 mW a memory.
+
+The block's own static IR drop on that window, fed from its M9 straps as the chip's bumps would
+feed them, is 2.33% (VDD) and 2.39% (VSS) on revision A and 2.25% and 2.45% on rb2, against the
+3% limit of each rail. Drops of the levels add, so the chip's grid and bumps have what is left
+of the 3% at the block's M9 pins: 0.67 points of VDD and 0.61 of VSS with revision A, 0.75 and
+0.55 with rb2. Both figures rest on typical-only memory views, so they are estimates.
 
 Hand-off views
 --------------

@@ -106,7 +106,7 @@ crossings         the shift entry for rst_n matched nothing, because the shift S
                   resets inactive. Removed in 726c839, after which crossings passes alone.
 mutants           23 of 30 over all modules, 17 of 20 in control logic (bench of 03fb7df)
 record            runs/signoff.csv had no row, since the run was made without --record
-power, ir         405.4 mW (323 mW of it the macros' stated power); drop 2.19% VDD, 2.27% VSS
+power, ir         405.4 mW (322.8 mW of it in the memories: 246.8 mW by their Liberty views, 76.0 mW stated); drop 2.19% VDD, 2.27% VSS
 drc, lvs          pass; LVS traces metal to the cells' pins, as the kit has no LVS deck
 coverage          99.1% of lines, 97.6% of branches
 clocks, sdc,      pass

@@ -18,7 +18,7 @@ Check             Result
 slack             setup +20.8 ps (func SS), +202 ps (shift SS); hold +2.6 ps (FF), +12.3 ps (SS);
                   output setup +81.9 ps and output hold +50.4 ps at worst
 corners           11 of 11
-power             405.4 mW on the workload at TT, 322.8 mW of it the macros' stated power
+power             405.4 mW on the workload at TT, 322.8 mW of it in the memories (246.8 mW by their Liberty views, 76.0 mW stated)
 ir                2.19% VDD, 2.27% VSS against 3% (static, feeds on the M9 pin shapes)
 drc               0 violations on 258 rules; macros as black boxes with their LEF pins
 lvs, routing,     pass

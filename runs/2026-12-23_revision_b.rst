@@ -97,7 +97,7 @@ Check             Result
 ================  ================================================================================
 slack             setup +7.8 ps (func SS), +199.9 ps (shift SS); hold +8.2 ps (FF), +31.9 ps (SS)
 frozen            7 of 7: pins, pin order, outline, placement, M8, V8, M9 unchanged from the start
-power             408.4 mW on the workload, 323.0 mW of it the macros' stated power
+power             408.4 mW on the workload, 323.0 mW of it in the memories (247.0 mW by their Liberty views, 76.0 mW stated)
 ir                2.08% VDD, 2.23% VSS against 3%
 drc               0 violations; macros as black boxes with their LEF pins
 bench, gatesim    16 of 16 and 24 of 24; rate 11.204 G descriptors/s, flush 9.712 G/s

@@ -16,31 +16,29 @@ on the same floorplan, is doc/layout_revb.png (rb2, `make DESIGN=planet_p2p_revb
 
 ## Status
 
-Both revisions are **signed off**. **Release 1.0** is commit 9120e1a, which the annotated tag
-`v1.0` names. Its design files (RTL, patch, bench, constraints, flow, scripts and sign-off
-configuration) are those of commit 549c1c3, which `make signoff` ran; the release commit adds
-only the README and the records in runs/. Since the release, revision B's DEF comparison and the
-views check read DEF sections with one shared reader, and the comparison's test also sees a
-cut-off DEF refused; both checks and their failing tests were run again on the release's
-layouts and passed, with the same reports but for the paths.
+| Release | Commit | What changed | `make signoff` run that passed |
+|---|---|---|---|
+| 1.0 | 9120e1a | Both revisions signed off; design files of 549c1c3 | `SIGNOFF_ARGS=--release` on a fresh clone of 549c1c3, 4 h 6 min: SIGNOFF PASS for both, own checks 6 of 6 (runs: Release 1.0, make signoff on a fresh clone) |
 
-- `make signoff SIGNOFF_ARGS=--release` ran once on a fresh clone of commit 549c1c3 with an empty
-  build folder. It rebuilt both revisions to GDS, ran both whole sign-off runs with the release
-  bars and every script of our own, and passed in 4 h 6 min: SIGNOFF PASS for `planet_p2p` (29
-  passed) and for `planet_p2p_revb` (30 passed), nothing open, own checks 6 of 6
-  (runs: Release 1.0, make signoff on a fresh clone). The rebuilds give the figures of rc4 and rb2:
-  every figure that runs/signoff.csv records came back within the `record` check's 2%, and the
-  tables' sign-off figures to the digits shown.
-- Revision A: before that, the whole `signoff` run on the routed layout of commit 62c4dce (build
-  rc4) ended in SIGNOFF PASS, and so did a second whole run on the same layout against the lock
-  that adds the outline (commit 78ffa0e). Its RTL (commit 551dee8), constraints, flow and
-  scripts are frozen.
-- Revision B: the whole `signoff run signoff/planet_p2p_revb.toml --record` on the routed layout
-  rb2 (sources and flow of commit 0bf2c98, run from commit 900a43a) ended in SIGNOFF PASS with
-  29 checks passed, including the frozen floorplan against revision A's. The bench then gained
-  the error cases and the APB-reset cuts of commit b4b3897, and bench, netlist simulation,
-  coverage and mutants were run again on rb2 with `--record`: all pass, figures unchanged.
-- CI runs both revisions side by side (`make ci`); on commit 6c7810e it passed in 41 min.
+Release 1.1 is in progress: power and IR drop judged on the workload run's sustained window,
+and power recovery of revision B. So far:
+
+- The locked limits now judge power and IR drop between the workload run's start and end marks
+  (commit 351d554). Revision A's layout rc4 was not rebuilt (`make final` rebuilds nothing), and
+  its whole sign-off against the new lock passed with `--record`: SIGNOFF PASS, 28 passed,
+  426.35 mW on the window against 405.4 mW over the whole run, IR drop 2.33% VDD and 2.39% VSS
+  (runs: Power and IR drop on the sustained workload). **Revision A is signed off** against the
+  current lock, at the sources of release 1.0.
+- Revision B's layout of release 1.0 (rb2) reads 431.91 mW and 2.25% and 2.45% on the window
+  (`--only power,ir`). The power recovery's target is therefore at most 302.3 mW.
+- Revision B's recovery gates the clocks of the memories and of rarely loaded registers
+  (doc/plan.rst, Clock gating of the memories). Its state is given under revision B's table
+  below. **Revision B at the current commit is not signed off**: its whole sign-off has not
+  been run on the recovered layout, nor has `make signoff` for release 1.1.
+
+Since release 1.0, revision B's DEF comparison and the views check read DEF sections with one
+shared reader, and the comparison's test also sees a cut-off DEF refused; both checks and their
+failing tests were run again on the release's layouts and passed.
 
 Open, none of it a sign-off item:
 
@@ -72,9 +70,10 @@ holds the run table and a record of each run.
 | SLVT share | at most 25% | 13.7% of the final cells | `scripts/check_cells.py`, rc4 | met |
 | Utilization over the L | 59% | 57.8% final | floorplan check, rc4 | below 59%: the outline was set from the trial netlist's area and is now frozen with revision A, so it stands |
 | Die area (outline) | at most 95,403 um2 | 95,402 um2 (311.04 x 306.72 um less the notch) | sign-off, rc4 against the lock of 78ffa0e | met |
-| Static IR drop per rail | 3% | 2.19% VDD, 2.27% VSS (estimate, typical-only macro views) | sign-off, rc4 | met |
+| Static IR drop over the whole run | 3% | 2.19% VDD, 2.27% VSS (estimate, typical-only macro views) | sign-off, rc4, lock of release 1.0 | met |
 | Routing, electrical, crossings, DRC, LVS, placement, grid, clocks, SDC | pass | pass | sign-off, rc4 | met |
-| Power on the workload | | 405.4 mW, 322.8 mW of it the macros' stated power | sign-off, rc4 | |
+| Power on the workload's sustained window | | 426.35 mW: memories 248.3 mW by their Liberty views and 76.0 mW stated, registers 45.4, clock tree 24.5, hold buffers 7.5 (405.4 mW over the whole run) | sign-off against the lock of 351d554, rc4 | |
+| Static IR drop on the window | 3% | 2.33% VDD, 2.39% VSS (estimate, typical-only memory views) | sign-off against the lock of 351d554, rc4 | met |
 | Bench, coverage, netlist simulation | pass, 90% of lines and branches | 11 runs pass on RTL and both netlists; 99.6% of lines, 98.0% of branches | sign-off, rc4 | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off `--only bench,gatesim,coverage,mutants,power --record` on rc4 with the bench of c1daf36 | met |
 | Equivalence of the routed netlist with the RTL | proved | equivalent, in two steps through the synthesized netlist | `make equiv-final`, rc4 | met |
