@@ -235,3 +235,47 @@ and found no fault in the ordering rules or the S4 loop. The findings were:
      - Bench ``config`` (targets 6 and 7, targets 4 and 5 in revision A, group at ``SLOTS``,
        counter above the last) and ``egress_control`` (permission at indexes 1 to 255, group at
        255, counters 9 and 10, nothing changed after each).
+
+Review of revision B's clock gating
+-----------------------------------
+
+The plan's section on clock gating of the memories was reviewed by a reviewer who had no part
+in it and had the requirements and the plan. The RTL was written while the review ran, and both
+findings were taken into it before it was committed. The reviewer worked
+a read or write in the first cycle after a gated stretch, a drain while the queue fills, scan
+shift with the gates, each reset alone, the enable's setup to the gate at SS, a stall during a
+table access, and the gated counters and results. The drain, scan, reset, stall and counter
+cases held as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - The hold queue's read enable and the route table's chip enable come late in their
+       cycle (28 ps and 54.9 ps of slack at the memory pins of rb2). A gate checks its enable
+       at its own clock pin, ahead of the memory pin by the gate's delay, with 41 to 60 ps of
+       setup, so both gates miss at SS. Functionally, a token return after a long idle
+       stretch whose read enable misses the gate would leave the macro's old word in the output
+       register, and an old descriptor would be sent again.
+     - Serious
+     - The hold queue's read gate opens on registered terms that cover every read (a return
+       in the pipe's broadcast register, a first entry waiting, a drain running), and the
+       macro keeps its exact read enable. An assertion in the release engine fails on a read
+       outside that window. The route table stays ungated. The memory gates are sized for the
+       memory clock pin.
+     - The flow's timing at SS with the gates' setup checks, and sign-off's ``slack``; the
+       assertion runs in every bench run on RTL and netlists.
+   * - 2
+     - At the rated load every route table and map would be read in every cycle, so their
+       gates would save nothing in the power that sign-off measures.
+     - Minor
+     - Measured, not assumed: over the sustained window the route tables' chip enable is high
+       in 45% of the cycles and the maps' in 36%, because many descriptors need no lookup. The
+       map is gated, the route table is not (case 1).
+     - Sign-off's ``power`` on the recovered layout, against rb2's windowed figure.

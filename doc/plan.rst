@@ -208,6 +208,51 @@ then handled by the S4 rules like any other change of path, so revision B adds n
 slot. The group registers sit with the configuration and not in the slot state, since S4 never
 reads them.
 
+Clock gating of the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B's memory views charge the energy of a clock pin at every edge, whatever the enables
+do. The 24 hold-queue register files see an enable in about 0.5% of the cycles, and the maps
+in 36% of the sustained workload, so most of that energy buys nothing. Revision B therefore
+clocks the hold queue's ports and the map through gates of their own in the memories'
+wrappers, on the same clock-gate wrapper as the registers:
+
+=====================  =====================================  ================================
+Memory pin             Gate enable                            Source of the enable
+=====================  =====================================  ================================
+hold queue ``rclk``    a return for the pipe, a first entry   broadcast, release queue and
+                       waiting, or a drain running            drain registers
+hold queue ``wclk``    the slice's write enable               S4 output register
+route table ``clk``    none, clocked as in revision A
+map ``clk``            the chip enable                        S1 and S2 registers, table access
+=====================  =====================================  ================================
+
+The write and map gates take the memory's own enable, so the memory sees an edge exactly in the
+cycles in which it writes or reads. The hold queue's read enable comes late from the return
+match, too late for the gate's setup at SS, so its gate opens on registered terms that cover
+every read, and the macro's read enable stays exact. The route table stays ungated, because its
+chip enable is decoded from the skid output in the same cycle, and in the sustained workload it
+is high in 45% of the cycles against 36% for the map.
+
+A stalled stage keeps its chip enable high and reads its word again, so a stall keeps the clock
+running. A memory that sees no edge keeps its last read data where the ungated one gives
+undefined data, and no logic uses read data without a read in the cycle before. The gates' test enable is ``scan_en``, so in shift every memory is clocked as before.
+
+The gates stand beside their memories' clock pins and are the last cell of each memory's clock
+branch. The tree feeds each gate's clock pin from a tree net chosen for its arrival, so that the
+memory clock pins arrive at the planned point against the register clock pins around them:
+
+- The map's read path into S3 is revision B's longest, so the map's gate hangs two tree levels
+  above the nearest register leaf buffer, and the route table's buffer one level above it.
+- The hold queue's gates hang on the input net of the nearest register leaf buffer, so the
+  read data has time to spare on its way to the output register.
+- A gate drives about 30 fF of memory clock pin, so the memory gates are the five-fold size.
+  A gate and that pin take about as long as two tree levels.
+
+Registers that load rarely get the same treatment. The command results of each pipe, the
+event counters and revision B's groups and matrix are each clocked through a gate whose enable
+is the register's own load condition, the synchronous reset included.
+
 Clocks and resets
 -----------------
 

@@ -10,11 +10,62 @@ index 2de4a2d..9c61f83 100644
  rtl/p2p_pipe_config.sv
  rtl/p2p_pipe.sv
  rtl/p2p_apb_slave.sv
+diff --git a/rtl/p2p_counter.sv b/rtl/p2p_counter.sv
+index dec2b29..2cf4814 100644
+--- a/rtl/p2p_counter.sv
++++ b/rtl/p2p_counter.sv
+@@ -5,17 +5,28 @@ module p2p_counter #(
+ ) (
+   input  logic              clk,
+   input  logic              reset,
++  input  logic              scan_en,
+   input  logic              clear,
+   input  logic [STEP_W-1:0] step,
+   output logic [WIDTH-1:0]  value
+ );
+ 
++  // CLOCK GATE
++  logic count_clock;
++
++  p2p_clock_gate u_gate (
++    .clk         (clk),
++    .enable      (reset || clear || |step),
++    .test_enable (scan_en),
++    .gated_clk   (count_clock)
++  );
++
+   if (WIDTH <= 16 || STEP_W != 1) begin : g_single
+     logic [WIDTH:0] sum;
+ 
+     assign sum = {1'b0, value} + (WIDTH + 1)'(step);
+ 
+-    always_ff @(posedge clk) begin
++    always_ff @(posedge count_clock) begin
+       if (reset || clear) begin
+         value <= '0;
+       end
+@@ -40,7 +51,7 @@ module p2p_counter #(
+     logic              low_full;
+     logic              high_full;
+ 
+-    always_ff @(posedge clk) begin
++    always_ff @(posedge count_clock) begin
+       if (reset || clear) begin
+         low <= '0;
+         high <= '0;
 diff --git a/rtl/p2p_counters.sv b/rtl/p2p_counters.sv
-index 90980ec..c49d825 100644
+index 90980ec..c82c675 100644
 --- a/rtl/p2p_counters.sv
 +++ b/rtl/p2p_counters.sv
-@@ -12,6 +12,7 @@ module p2p_counters
+@@ -4,6 +4,7 @@ module p2p_counters
+ (
+   input  logic              clk,
+   input  logic              reset,
++  input  logic              scan_en,
+   input  logic              count_host,
+   input  logic              count_peer,
+   input  logic              count_token,
+@@ -12,6 +13,7 @@ module p2p_counters
    input  logic [LINKS-1:0]  count_unexpected,
    input  logic              count_parity,
    input  logic              count_held,
@@ -22,7 +73,7 @@ index 90980ec..c49d825 100644
    input  logic [HOLD_W:0]   occupancy,
    input  logic              clear,
    input  logic [7:0]        index,
-@@ -31,6 +32,7 @@ module p2p_counters
+@@ -31,6 +33,7 @@ module p2p_counters
    logic [2:0]       unexpected_step;
    logic             parity_step;
    logic             held_step;
@@ -30,7 +81,7 @@ index 90980ec..c49d825 100644
  
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -42,6 +44,7 @@ module p2p_counters
+@@ -42,6 +45,7 @@ module p2p_counters
        unexpected_links <= '0;
        parity_step <= 1'b0;
        held_step <= 1'b0;
@@ -38,7 +89,7 @@ index 90980ec..c49d825 100644
      end
      else begin
        host_step <= count_host;
-@@ -52,6 +55,7 @@ module p2p_counters
+@@ -52,6 +56,7 @@ module p2p_counters
        unexpected_links <= count_unexpected;
        parity_step <= count_parity;
        held_step <= count_held;
@@ -46,7 +97,7 @@ index 90980ec..c49d825 100644
      end
    end
  
-@@ -68,6 +72,7 @@ module p2p_counters
+@@ -68,20 +73,22 @@ module p2p_counters
    logic [15:0]         parity;
    logic [31:0]         held;
    logic [HOLD_W:0]     high_water;
@@ -54,15 +105,30 @@ index 90980ec..c49d825 100644
  
    for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_clear
      assign clear_one[counter] = clear && index == 8'(counter);
-@@ -82,6 +87,7 @@ module p2p_counters
-   p2p_counter #(.WIDTH (16), .STEP_W (3)) u_unexpected (.clk (clk), .reset (reset), .clear (clear_one[5]), .step (unexpected_step), .value (unexpected));
-   p2p_counter #(.WIDTH (16), .STEP_W (1)) u_parity     (.clk (clk), .reset (reset), .clear (clear_one[6]), .step (parity_step),     .value (parity));
-   p2p_counter #(.WIDTH (32), .STEP_W (1)) u_held       (.clk (clk), .reset (reset), .clear (clear_one[7]), .step (held_step),       .value (held));
-+  p2p_counter #(.WIDTH (16), .STEP_W (1)) u_refused    (.clk (clk), .reset (reset), .clear (clear_one[9]), .step (refused_step),    .value (refused));
+   end
+ 
+   // COUNTERS
+-  p2p_counter #(.WIDTH (32), .STEP_W (1)) u_host       (.clk (clk), .reset (reset), .clear (clear_one[0]), .step (host_step),       .value (host));
+-  p2p_counter #(.WIDTH (32), .STEP_W (1)) u_peer       (.clk (clk), .reset (reset), .clear (clear_one[1]), .step (peer_step),       .value (peer));
+-  p2p_counter #(.WIDTH (16), .STEP_W (1)) u_tokens     (.clk (clk), .reset (reset), .clear (clear_one[2]), .step (token_step),      .value (tokens));
+-  p2p_counter #(.WIDTH (16), .STEP_W (3)) u_returns    (.clk (clk), .reset (reset), .clear (clear_one[3]), .step (returns_step),    .value (returns));
+-  p2p_counter #(.WIDTH (16), .STEP_W (1)) u_resends    (.clk (clk), .reset (reset), .clear (clear_one[4]), .step (resend_step),     .value (resends));
+-  p2p_counter #(.WIDTH (16), .STEP_W (3)) u_unexpected (.clk (clk), .reset (reset), .clear (clear_one[5]), .step (unexpected_step), .value (unexpected));
+-  p2p_counter #(.WIDTH (16), .STEP_W (1)) u_parity     (.clk (clk), .reset (reset), .clear (clear_one[6]), .step (parity_step),     .value (parity));
+-  p2p_counter #(.WIDTH (32), .STEP_W (1)) u_held       (.clk (clk), .reset (reset), .clear (clear_one[7]), .step (held_step),       .value (held));
++  p2p_counter #(.WIDTH (32), .STEP_W (1)) u_host       (.clk (clk), .reset (reset), .scan_en (scan_en), .clear (clear_one[0]), .step (host_step),       .value (host));
++  p2p_counter #(.WIDTH (32), .STEP_W (1)) u_peer       (.clk (clk), .reset (reset), .scan_en (scan_en), .clear (clear_one[1]), .step (peer_step),       .value (peer));
++  p2p_counter #(.WIDTH (16), .STEP_W (1)) u_tokens     (.clk (clk), .reset (reset), .scan_en (scan_en), .clear (clear_one[2]), .step (token_step),      .value (tokens));
++  p2p_counter #(.WIDTH (16), .STEP_W (3)) u_returns    (.clk (clk), .reset (reset), .scan_en (scan_en), .clear (clear_one[3]), .step (returns_step),    .value (returns));
++  p2p_counter #(.WIDTH (16), .STEP_W (1)) u_resends    (.clk (clk), .reset (reset), .scan_en (scan_en), .clear (clear_one[4]), .step (resend_step),     .value (resends));
++  p2p_counter #(.WIDTH (16), .STEP_W (3)) u_unexpected (.clk (clk), .reset (reset), .scan_en (scan_en), .clear (clear_one[5]), .step (unexpected_step), .value (unexpected));
++  p2p_counter #(.WIDTH (16), .STEP_W (1)) u_parity     (.clk (clk), .reset (reset), .scan_en (scan_en), .clear (clear_one[6]), .step (parity_step),     .value (parity));
++  p2p_counter #(.WIDTH (32), .STEP_W (1)) u_held       (.clk (clk), .reset (reset), .scan_en (scan_en), .clear (clear_one[7]), .step (held_step),       .value (held));
++  p2p_counter #(.WIDTH (16), .STEP_W (1)) u_refused    (.clk (clk), .reset (reset), .scan_en (scan_en), .clear (clear_one[9]), .step (refused_step),    .value (refused));
  
    // HIGH WATER
    always_ff @(posedge clk) begin
-@@ -105,6 +111,7 @@ module p2p_counters
+@@ -105,6 +112,7 @@ module p2p_counters
        8'd6: value = {16'd0, parity};
        8'd7: value = held;
        8'd8: value = {25'd0, high_water};
@@ -162,10 +228,10 @@ index 651af21..595c11e 100644
          map_entry_path[entry] = {1'b1, word[2:0]};
 diff --git a/rtl/p2p_permission.sv b/rtl/p2p_permission.sv
 new file mode 100644
-index 0000000..a4d2fa0
+index 0000000..2d8ad21
 --- /dev/null
 +++ b/rtl/p2p_permission.sv
-@@ -0,0 +1,64 @@
+@@ -0,0 +1,74 @@
 +// Revision B's source groups and permission matrix of one pipe.
 +module p2p_permission
 +  import p2p_pkg::*;
@@ -174,6 +240,7 @@ index 0000000..a4d2fa0
 +) (
 +  input  logic              clk,
 +  input  logic              reset,
++  input  logic              scan_en,
 +  input  logic              group_write,
 +  input  logic              matrix_write,
 +  input  logic [7:0]        command_index,
@@ -187,7 +254,16 @@ index 0000000..a4d2fa0
 +  logic [SLOTS-1:0][2:0] group;
 +
 +  // REGISTERS
-+  always_ff @(posedge clk) begin
++  logic register_clock;
++
++  p2p_clock_gate u_gate (
++    .clk         (clk),
++    .enable      (reset || group_write || matrix_write),
++    .test_enable (scan_en),
++    .gated_clk   (register_clock)
++  );
++
++  always_ff @(posedge register_clock) begin
 +    if (reset) begin
 +      group <= '0;
 +      matrix <= '1;
@@ -231,10 +307,10 @@ index 0000000..a4d2fa0
 +
 +endmodule
 diff --git a/rtl/p2p_pipe.sv b/rtl/p2p_pipe.sv
-index 474dca1..5069e99 100644
+index 474dca1..d9f0ebc 100644
 --- a/rtl/p2p_pipe.sv
 +++ b/rtl/p2p_pipe.sv
-@@ -67,8 +67,14 @@ module p2p_pipe
+@@ -67,10 +67,17 @@ module p2p_pipe
    logic [15:0]  tick_period;
    logic [127:0] route_read_data;
    logic [63:0]  map_read_data;
@@ -249,8 +325,11 @@ index 474dca1..5069e99 100644
 +  ) u_config (
      .clk             (clk),
      .reset           (reset),
++    .scan_en         (scan_en),
      .cfg_valid       (cfg_valid),
-@@ -91,6 +97,10 @@ module p2p_pipe
+     .cfg_write       (cfg_write),
+     .cfg_target      (cfg_target),
+@@ -91,6 +98,10 @@ module p2p_pipe
      .command_data    (command_data),
      .counter_clear   (counter_clear),
      .counter_value   (counter_value),
@@ -261,7 +340,7 @@ index 474dca1..5069e99 100644
      .shortcut_enable (shortcut_enable),
      .timeout_enable  (timeout_enable),
      .tick_period     (tick_period)
-@@ -135,6 +145,24 @@ module p2p_pipe
+@@ -135,6 +146,25 @@ module p2p_pipe
      .head_slot         (head_slot)
    );
  
@@ -273,6 +352,7 @@ index 474dca1..5069e99 100644
 +  ) u_permission (
 +    .clk           (clk),
 +    .reset         (reset),
++    .scan_en       (scan_en),
 +    .group_write   (group_write),
 +    .matrix_write  (matrix_write),
 +    .command_index (command_index),
@@ -286,7 +366,7 @@ index 474dca1..5069e99 100644
    // S1 TO S3 LOOKUP
    logic                route_enable;
    logic [7:0]          route_address;
-@@ -166,6 +194,7 @@ module p2p_pipe
+@@ -166,6 +196,7 @@ module p2p_pipe
      .head_entry_select (head_entry_select),
      .head_slotted      (head_slotted),
      .head_slot         (head_slot),
@@ -294,7 +374,40 @@ index 474dca1..5069e99 100644
      .shortcut_enable   (shortcut_enable),
      .route_request     (route_request),
      .map_request       (map_request),
-@@ -468,6 +497,7 @@ module p2p_pipe
+@@ -199,6 +230,7 @@ module p2p_pipe
+ 
+   p2p_ram_map u_map_ram (
+     .clk        (clk),
++    .scan_en    (scan_en),
+     .enable     (map_enable),
+     .write      (map_access && command_write),
+     .address    (map_address),
+@@ -319,6 +351,7 @@ module p2p_pipe
+   );
+ 
+   // HOLD QUEUE
++  logic                 read_window;
+   logic                 read_enable;
+   logic [HOLD_W-1:0]    read_address;
+   logic [EGRESS_W-1:0]  hold_data;
+@@ -359,6 +392,8 @@ module p2p_pipe
+   for (genvar slice = 0; slice < 3; slice++) begin : g_hold_ram
+     p2p_ram_hold u_hold_ram (
+       .clk           (clk),
++      .scan_en       (scan_en),
++      .read_window   (read_window),
+       .read_enable   (read_enable),
+       .read_address  (read_address),
+       .read_data     (hold_data[64 * slice +: 64]),
+@@ -405,6 +440,7 @@ module p2p_pipe
+     .engine_mark        (engine_mark),
+     .commit_entry       (commit_entry),
+     .commit_linked      (commit_linked),
++    .read_window        (read_window),
+     .read_enable        (read_enable),
+     .read_address       (read_address),
+     .release_valid      (release_valid),
+@@ -468,6 +504,7 @@ module p2p_pipe
    // A resend waits while returns are on the links, since one of them may cancel it.
    logic count_host;
    logic count_peer;
@@ -302,7 +415,7 @@ index 474dca1..5069e99 100644
    logic count_token;
    logic count_resend;
  
-@@ -505,6 +535,7 @@ module p2p_pipe
+@@ -505,6 +542,7 @@ module p2p_pipe
      .resend_push       (resend_push),
      .count_host        (count_host),
      .count_peer        (count_peer),
@@ -310,7 +423,15 @@ index 474dca1..5069e99 100644
      .count_token       (count_token),
      .count_resend      (count_resend)
    );
-@@ -521,6 +552,7 @@ module p2p_pipe
+@@ -513,6 +551,7 @@ module p2p_pipe
+   p2p_counters u_counters (
+     .clk              (clk),
+     .reset            (reset),
++    .scan_en          (scan_en),
+     .count_host       (count_host),
+     .count_peer       (count_peer),
+     .count_token      (count_token),
+@@ -521,6 +560,7 @@ module p2p_pipe
      .count_unexpected (unexpected),
      .count_parity     (parity_error),
      .count_held       (append),
@@ -319,10 +440,10 @@ index 474dca1..5069e99 100644
      .clear            (counter_clear),
      .index            (command_index),
 diff --git a/rtl/p2p_pipe_config.sv b/rtl/p2p_pipe_config.sv
-index 0896003..9a7d315 100644
+index 0896003..c99d1f3 100644
 --- a/rtl/p2p_pipe_config.sv
 +++ b/rtl/p2p_pipe_config.sv
-@@ -1,7 +1,9 @@
+@@ -1,9 +1,12 @@
  // Configuration commands, the pipe control register and command results.
  module p2p_pipe_config
    import p2p_pkg::*;
@@ -332,8 +453,11 @@ index 0896003..9a7d315 100644
 +) (
    input  logic          clk,
    input  logic          reset,
++  input  logic          scan_en,
    input  logic          cfg_valid,
-@@ -29,6 +31,12 @@ module p2p_pipe_config
+   input  logic          cfg_write,
+   input  logic [2:0]    cfg_target,
+@@ -29,6 +32,12 @@ module p2p_pipe_config
    output logic          counter_clear,
    input  logic [31:0]   counter_value,
  
@@ -346,7 +470,7 @@ index 0896003..9a7d315 100644
    // CONTROL
    output logic          shortcut_enable,
    output logic          timeout_enable,
-@@ -52,6 +60,8 @@ module p2p_pipe_config
+@@ -52,6 +61,8 @@ module p2p_pipe_config
    logic target_map;
    logic target_control;
    logic target_counter;
@@ -355,7 +479,7 @@ index 0896003..9a7d315 100644
    logic command_error;
    logic table_command;
    logic finish;
-@@ -60,15 +70,22 @@ module p2p_pipe_config
+@@ -60,15 +71,22 @@ module p2p_pipe_config
    assign target_map = command_target == TARGET_MAP;
    assign target_control = command_target == TARGET_CONTROL;
    assign target_counter = command_target == TARGET_COUNTER;
@@ -380,7 +504,7 @@ index 0896003..9a7d315 100644
  
    // RESULT
    logic [31:0]  control_word;
-@@ -88,6 +105,12 @@ module p2p_pipe_config
+@@ -88,6 +106,12 @@ module p2p_pipe_config
        else if (target_control) begin
          read_value = {96'd0, control_word};
        end
@@ -393,6 +517,60 @@ index 0896003..9a7d315 100644
        else begin
          read_value = {96'd0, counter_value};
        end
+@@ -101,15 +125,11 @@ module p2p_pipe_config
+       command_valid <= 1'b0;
+       access_done <= 1'b0;
+       cfg_done_toggle <= 1'b0;
+-      cfg_error <= 1'b0;
+-      cfg_result <= '0;
+     end
+     else if (cfg_cancel) begin
+       command_valid <= 1'b0;
+       access_done <= 1'b0;
+       cfg_done_toggle <= cfg_done_toggle ^ command_valid;
+-      cfg_error <= 1'b0;
+-      cfg_result <= '0;
+     end
+     else begin
+       if (cfg_valid) begin
+@@ -126,14 +146,33 @@ module p2p_pipe_config
+       end
+       if (finish) begin
+         cfg_done_toggle <= !cfg_done_toggle;
+-        cfg_error <= command_error;
+-        cfg_result <= read_value;
+       end
+     end
+   end
+ 
+-  // CONTROL REGISTER
+-  always_ff @(posedge clk) begin
++  // RESULT AND CONTROL REGISTERS
++  // Both load only at a reset, a cancel or the end of a command, so they share one clock gate
++  logic result_clock;
++
++  p2p_clock_gate u_result_gate (
++    .clk         (clk),
++    .enable      (reset || cfg_cancel || finish),
++    .test_enable (scan_en),
++    .gated_clk   (result_clock)
++  );
++
++  always_ff @(posedge result_clock) begin
++    if (reset || cfg_cancel) begin
++      cfg_error <= 1'b0;
++      cfg_result <= '0;
++    end
++    else if (finish) begin
++      cfg_error <= command_error;
++      cfg_result <= read_value;
++    end
++  end
++
++  always_ff @(posedge result_clock) begin
+     if (reset) begin
+       shortcut_enable <= 1'b0;
+       timeout_enable <= 1'b1;
 diff --git a/rtl/p2p_pkg.sv b/rtl/p2p_pkg.sv
 index f4eb73a..46527b4 100644
 --- a/rtl/p2p_pkg.sv
@@ -415,3 +593,108 @@ index f4eb73a..46527b4 100644
    localparam logic [15:0] TICK_PERIOD_RESET = 16'h0FFF;
  
  endpackage
+diff --git a/rtl/p2p_ram_hold.sv b/rtl/p2p_ram_hold.sv
+index d472fd7..efc2730 100644
+--- a/rtl/p2p_ram_hold.sv
++++ b/rtl/p2p_ram_hold.sv
+@@ -1,6 +1,8 @@
+ // One 64-bit slice of a pipe's hold queue, 64 entries.
+ module p2p_ram_hold (
+   input  logic        clk,
++  input  logic        scan_en,
++  input  logic        read_window,    // a superset of read_enable, from registers
+   input  logic        read_enable,
+   input  logic [5:0]  read_address,
+   output logic [63:0] read_data,
+@@ -9,9 +11,29 @@ module p2p_ram_hold (
+   input  logic [63:0] write_data
+ );
+ 
++  // CLOCK GATES
++  // The read enable comes late from the return match, so the read gate opens on an earlier
++  // enable that covers every read, and the macro's own enable keeps the exact one.
++  logic read_clock;
++  logic write_clock;
++
++  p2p_clock_gate u_read_gate (
++    .clk         (clk),
++    .enable      (read_window),
++    .test_enable (scan_en),
++    .gated_clk   (read_clock)
++  );
++
++  p2p_clock_gate u_write_gate (
++    .clk         (clk),
++    .enable      (write_enable),
++    .test_enable (scan_en),
++    .gated_clk   (write_clock)
++  );
++
+   fakeregfile_64x64 u_macro (
+-    .rclk      (clk),
+-    .wclk      (clk),
++    .rclk      (read_clock),
++    .wclk      (write_clock),
+     .ren_in    (read_enable),
+     .wen_in    (write_enable),
+     .raddr_in  (read_address),
+diff --git a/rtl/p2p_ram_map.sv b/rtl/p2p_ram_map.sv
+index afca4d2..e63eb52 100644
+--- a/rtl/p2p_ram_map.sv
++++ b/rtl/p2p_ram_map.sv
+@@ -1,6 +1,7 @@
+ // Map memory of one pipe, 256 words of 64 bits.
+ module p2p_ram_map (
+   input  logic        clk,
++  input  logic        scan_en,
+   input  logic        enable,
+   input  logic        write,
+   input  logic [7:0]  address,
+@@ -8,8 +9,17 @@ module p2p_ram_map (
+   output logic [63:0] read_data
+ );
+ 
++  logic macro_clock;
++
++  p2p_clock_gate u_gate (
++    .clk         (clk),
++    .enable      (enable),
++    .test_enable (scan_en),
++    .gated_clk   (macro_clock)
++  );
++
+   fakeram_256x64 u_macro (
+-    .clk     (clk),
++    .clk     (macro_clock),
+     .ce_in   (enable),
+     .we_in   (write),
+     .addr_in (address),
+diff --git a/rtl/p2p_release.sv b/rtl/p2p_release.sv
+index 97a7318..1ebe1c2 100644
+--- a/rtl/p2p_release.sv
++++ b/rtl/p2p_release.sv
+@@ -35,6 +35,7 @@ module p2p_release
+   input  logic                                commit_linked,
+ 
+   // HOLD MEMORY READ
++  output logic                                read_window,
+   output logic                                read_enable,
+   output logic                   [HOLD_W-1:0] read_address,
+ 
+@@ -312,6 +313,7 @@ module p2p_release
+   // HOLD MEMORY READ
+   // The address ignores the stall terms, because it is not used without a read.
+   assign read_enable = first_read || drain_read;
++  assign read_window = next_valid || |ret_valid || drain_valid;
+   assign read_address = next_valid ? next_head : |match ? new_head : candidate_entry;
+   assign release_stall_next = first_read;
+ 
+@@ -353,6 +355,8 @@ module p2p_release
+   // ASSERTIONS
+   always_ff @(posedge clk) begin
+     if (!reset) begin
++      assert (!(read_enable && !read_window))
++        else $error("hold memory read outside its clock window");
+       assert (!(first_read && s4_write && s4_entry == first_address))
+         else $error("first entry read at the edge of its write");
+       assert (!(drain_read && append))
