@@ -6,6 +6,8 @@ SLOTS ?=
 RTL_LIST ?= rtl/files.f
 FLOORPLAN_SCRIPT ?= flow/2_floorplan.tcl
 FLOORPLAN_INPUTS ?= $(FLOORPLAN_SCRIPT)
+CTS_SCRIPT ?= flow/4_cts.tcl
+CTS_INPUTS ?= $(CTS_SCRIPT)
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 4
 
@@ -78,7 +80,7 @@ $(STAMPS)/place.sha256: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,place,$(PNR_VERSION),$(BUILD)/2_floorplan.odb flow/3_place.tcl $(STAGE_INPUTS))
 
 $(STAMPS)/cts.sha256: $(BUILD)/3_place.odb FORCE
-	$(call stamp,cts,$(PNR_VERSION),$(BUILD)/3_place.odb flow/4_cts.tcl $(STAGE_INPUTS))
+	$(call stamp,cts,$(PNR_VERSION),$(BUILD)/3_place.odb $(CTS_INPUTS) $(STAGE_INPUTS))
 
 $(STAMPS)/route.sha256: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,route,$(PNR_VERSION),$(BUILD)/4_cts.odb flow/5_route.tcl $(STAGE_INPUTS))
@@ -99,7 +101,7 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(STAMPS)/place.sha256
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha256
 	@mkdir -p $(LOGS)
-	$(PNR_RUN) $(PNR_LOG) $(LOGS)/4_cts.log flow/4_cts.tcl
+	$(PNR_RUN) $(PNR_LOG) $(LOGS)/4_cts.log $(CTS_SCRIPT)
 
 $(BUILD)/5_route.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(LOGS)

@@ -22,6 +22,9 @@ FLOORPLAN_SCRIPT = eco/rev_b/2_floorplan.tcl
 HOOKS_DIR = eco/rev_b/hooks
 README_PICTURE = doc/layout_revb.png
 FLOORPLAN_INPUTS = $(FLOORPLAN_SCRIPT) eco/rev_b/settings.tcl $(REVB_START_DEF)
+# The memories are clocked through gates of their own, which the tree joins at planned points
+CTS_SCRIPT = eco/rev_b/4_cts.tcl
+CTS_INPUTS = $(CTS_SCRIPT) eco/rev_b/settings.tcl
 export START_DEF = $(REVB_START_DEF)
 
 $(STAMPS)/synth.sha256: $(REVB_RTL_LIST)
