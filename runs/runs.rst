@@ -192,3 +192,63 @@ flow figures as rc3. The later rows and their records name commits of the presen
      - 0 (sign-off)
      - 105,296 synthesized, 151,784 final
      - Release 1.0: make signoff on a fresh clone
+   * - Revision A against the windowed power lock (rc4)
+     - 351d554
+     - whole sign-off with ``--record``: SIGNOFF PASS, 426.35 mW, IR 2.33% / 2.39%
+     - sign-off +20.8
+     - 0
+     - sign-off +2.6 FF
+     - as rc4
+     - 0 (sign-off)
+     - as rc4
+     - Power and IR drop on the sustained workload
+   * - rb2 against the windowed power lock
+     - 351d554
+     - sign-off ``--only power,ir``: 431.91 mW, IR 2.25% / 2.45%
+     - as rb2
+     - as rb2
+     - as rb2
+     - as rb2
+     - as rb2
+     - as rb2
+     - Power and IR drop on the sustained workload
+   * - Revision B with gated memories, stock tree through the gates
+     - 1d3c26d
+     - route, stopped in the ECO
+     - -210.3 (tree stage), -219.1 (route)
+     - -61.4
+     - +0.7 FF
+     - not read
+     - not read
+     - 105,520 synthesized
+     - Revision B power recovery (rb3)
+   * - Revision B, planned memory taps, smallest gate
+     - 1d3c26d
+     - tree stage
+     - -148.6 (tree stage)
+     - -11.2
+     - +0.7 FF
+     - not read
+     - not read
+     - 105,520 synthesized
+     - Revision B power recovery (rb3)
+   * - Revision B, five-fold memory gates, map one level up
+     - 1d3c26d
+     - tree stage
+     - -25.1 (tree stage)
+     - -0.03
+     - +5.0 FF
+     - not read
+     - not read
+     - 105,520 synthesized
+     - Revision B power recovery (rb3)
+   * - Revision B power recovery (rb3)
+     - 4188a2d
+     - final, GDS, sign-off ``--only power,ir,slack``: 220.30 mW
+     - +16.6 (tree stage -6.1); sign-off +21.6
+     - 0
+     - +12.1 FF; sign-off +8.8 FF
+     - 1,215 tracks on 1,129 edges at global route, no edge short of tracks
+     - 0 (router)
+     - 105,520 synthesized, 148,752 final, 59.0%
+     - Revision B power recovery (rb3)

@@ -12,7 +12,7 @@ matrix for each pipe, which can refuse a shortcut.
 ![Routed revision A](doc/layout.png)
 
 The picture is revision A's routed layout (rc4), drawn by `make readme-picture`. Revision B's,
-on the same floorplan, is doc/layout_revb.png (rb2, `make DESIGN=planet_p2p_revb readme-picture`).
+on the same floorplan, is doc/layout_revb.png (rb3, `make DESIGN=planet_p2p_revb readme-picture`).
 
 ## Status
 
@@ -31,17 +31,27 @@ and power recovery of revision B. So far:
   current lock, at the sources of release 1.0.
 - Revision B's layout of release 1.0 (rb2) reads 431.91 mW and 2.25% and 2.45% on the window
   (`--only power,ir`). The power recovery's target is therefore at most 302.3 mW.
-- Revision B's recovery gates the clocks of the memories and of rarely loaded registers
-  (doc/plan.rst, Clock gating of the memories). Its state is given under revision B's table
-  below. **Revision B at the current commit is not signed off**: its whole sign-off has not
+- Revision B's recovery gates the clocks of the register files, the maps and rarely loaded
+  registers (doc/plan.rst, Clock gating of the memories). On its layout rb3 (commit 4188a2d)
+  sign-off reads 220.30 mW on the window, 49.0% below rb2, with setup and hold met at both
+  corners; the table for rb3 below gives the rest. **Revision B at the current commit is not signed off**: its whole sign-off has not
   been run on the recovered layout, nor has `make signoff` for release 1.1.
 
 Since release 1.0, revision B's DEF comparison and the views check read DEF sections with one
 shared reader, and the comparison's test also sees a cut-off DEF refused; both checks and their
 failing tests were run again on the release's layouts and passed.
 
-Open, none of it a sign-off item:
+Open:
 
+- Revision B at the current commit (layout rb3) has not had its whole sign-off, its hand-off
+  views or `make signoff` with `--release`, so release 1.1 is not made.
+- signoff/pending lists the project's own items of the recovery: mutant 21 survives on revision
+  B's bench (29 of 30, above the bar, and the bench is locked in this job), and the review's
+  case of a token return after a long idle stretch has no test of its own yet.
+- eco/rev_b/4_cts.tcl repeats the tree repair and report lines of flow/4_cts.tcl, which stays
+  as it is because revision A's flow is frozen and the file is an input of its stage stamps.
+- The clock tree's buffer sizes and depth were not planned beyond the memory branches; the mean
+  register arrival at SS rose from 313.4 ps on rb2 to 349.3 ps on rb3 at the tree stage.
 - A group or matrix write cut by `presetn` may or may not be made, and revision B's bench
   accepts either, but only "made" has ever been seen. The RTL explains it: `presetn` reaches the
   core through two `pclk` and two `clk` synchronizer stages, at least one `pclk` cycle after it
@@ -87,7 +97,29 @@ outline lock), SIGNOFF PASS both times. Its RTL is that of commit 551dee8, and i
 flow and scripts are those of a65da15; later commits add only make targets and hooks that leave
 its stage stamps unchanged (`make final` rebuilds nothing).
 
-### Revision B (`planet_p2p_revb`)
+### Revision B after the power recovery (`planet_p2p_revb`, layout rb3, not signed off)
+
+Figures of rb3, built from commit 4188a2d; runs: Revision B power recovery (rb3).
+
+| Target | Limit | Measured | Source | Status |
+|---|---|---|---|---|
+| Power on the sustained window | at most 302.3 mW, 30% below rb2's 431.91 | 220.30 mW (49.0% below): register files 3.1, maps 11.7, route tables 32.7, stated 76.0, registers 41.0, clock tree 22.1 | sign-off `--only power,ir,slack`, rb3 | met |
+| Static IR drop on the window | 3% | see the run record | sign-off `--only power,ir,slack`, rb3 | see below |
+| Setup, SS, both modes | >= 0 | +21.6 ps func, +168.6 ps shift | sign-off `--only power,ir,slack`, rb3 | met |
+| Hold, SS and FF, both modes | >= 0 | +8.8 ps at FF, +30.9 ps at SS | sign-off `--only power,ir,slack`, rb3 | met |
+| Bench on the patched RTL | pass | pass, 11.204 G descriptors/s, 8 / 5 cycles at most | sign-off `--only lock,design,bench`, 1d3c26d | met |
+| Coverage and mutants | 90%; 26 of 30, 14 of 20 | 99.7% of lines, 97.4% of branches; 29 of 30, 20 of 20 (survivor listed in signoff/pending) | sign-off `--only coverage,mutants`, 1d3c26d | met |
+| Standard cells | corrected estimate 103,400 synthesized, 146,600 after layout | 105,520 synthesized, 148,752 after layout | synthesis and flow, rb3 | over the corrected estimate |
+| SLVT share | at most 25% | 11.9% | `scripts/check_cells.py`, rb3 | met |
+| Utilization over the L | at most 64% | 59.0% | floorplan check, rb3 | met |
+| Frozen floorplan | pins, pin order, outline, macros and taps, M8 to M9 as revision A's | 7 of 7 unchanged | sign-off `frozen` (`make revb-frozen`), rb3 | met |
+| Macros and power grid by DEF | equal to revision A's floorplan | 40 macros and 176,802 supply shapes equal; the comparison's failing test passes | `make revb-def-compare revb-def-compare-test`, rb3 | met |
+| Equivalence of the routed netlist with the patched RTL | proved | equivalent in both steps | `make DESIGN=planet_p2p_revb equiv-final`, rb3 | met |
+| Scan shift, four-state reset | pass | 32 chains of 2,178 bits, no mismatch; no unknown control output over 894 cycles | `scan-sim`, `xprop-sim`, rb3 | met |
+| Whole sign-off, hand-off views, release 1.1 | SIGNOFF PASS | not run | | open |
+
+### Revision B of release 1.0 (`planet_p2p_revb`, layout rb2)
+
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -105,7 +137,7 @@ its stage stamps unchanged (`make final` rebuilds nothing).
 | Region density, notch corner | first estimate 78.6% | 76.6% (every region in the plan's table) | `make density`, rb2 | |
 | Static IR drop per rail | 3% | 2.08% VDD, 2.23% VSS (estimate, typical-only macro views) | sign-off, rb2 | met |
 | Routing, electrical, crossings, DRC, LVS, placement, grid, clocks, SDC | pass | pass | sign-off, rb2 | met |
-| Power on the workload | | 408.4 mW, 323.0 mW of it the macros' stated power | sign-off, rb2 | |
+| Power on the workload | | 431.91 mW on the sustained window (lock of 351d554, `--only power,ir`); 408.4 mW over the whole run, 323.0 mW of it in the memories (247.0 mW by their Liberty views, 76.0 mW stated) | sign-off, rb2 | |
 | Bench, coverage, netlist simulation | pass, 90% of lines and branches | 12 runs pass on RTL and both netlists; 99.7% of lines, 98.1% of branches | sign-off, rb2 (bench of 7d58a01) | met |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off, rb2 (bench of 7d58a01) | met |
 | Equivalence of the routed netlist with the patched RTL | proved | equivalent, in two steps through the synthesized netlist | `make DESIGN=planet_p2p_revb equiv-final`, rb2 | met |
