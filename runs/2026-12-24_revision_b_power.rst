@@ -75,7 +75,11 @@ Clock gates                     1.13        1.40
 Total                           431.91      220.30
 ==============================  ==========  ==========
 
-The target was at most 302.3 mW (30% below rb2). rb3 is 49.0% below.
+The target was at most 302.3 mW (30% below rb2). rb3 is 49.0% below. The IR drop on the window
+fell with it, from 2.25% (VDD) and 2.45% (VSS) to 1.62% and 1.80%::
+
+  drop/VDD 1.6214 % (at most 3), 11.3 mV at hold53872 (44.685, 167.67)
+  drop/VSS 1.801 % (at most 3), 12.6 mV at clkbuf_leaf_0__035787_ (12.366, 247.32)
 
 Memory timing at SS, func mode, worst slack in ps:
 
@@ -97,7 +101,10 @@ Other figures of rb3:
   ``slack`` 36 of 36 passed.
 - 105,520 synthesized cells (rb2 105,296), 148,752 final (rb2 151,784), SLVT 11.9%, utilization
   59.0% over the L (limit 64%). The tree has 1,680 buffers against 1,891, and 1,082 clock gates
-  against 938. Mean register arrival at SS at the tree stage 349.3 ps (rb2 313.4 ps).
+  against 938. ``make DESIGN=planet_p2p_revb clock-figures`` on the routed layout: mean register
+  arrival of clk 353.7 ps at SS (rb2 313.4 ps), skew 165.4 ps at SS and 98.4 ps at FF (rb2 112.3
+  and 80.6 ps), the latest pins being the hold queue's read clocks (470.9 ps at SS) and the
+  earliest the maps' (315.4 ps on the falling edge).
 - ``make DESIGN=planet_p2p_revb check``: floorplan and flow checks pass. ``make
   revb-def-compare``: 40 macros and 176,802 supply shapes equal, and its failing test ends as
   expected. ``make revb-frozen``: 7 of 7 unchanged. ``equiv-final``: equivalent in
@@ -117,5 +124,7 @@ Not run or open
 - The review asked for a bench case with a token return after a long idle stretch. The bench is
   locked and no test of its own under tests/ was written yet. The release engine's assertion
   on reads outside the clock window runs in every bench run.
-- The mean register arrival rose from 313.4 to 349.3 ps, and the tree's buffer sizes and depth
-  were not planned beyond the memory branches.
+- The mean register arrival rose from 313.4 to 353.7 ps and the skew from 112.3 to 165.4 ps at
+  SS. The hold queue's read clocks arrive 117 ps after the mean, which its read data path
+  (30.6 ps of slack) absorbs. The tree's buffer sizes and depth were not planned beyond the
+  memory branches.

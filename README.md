@@ -33,8 +33,8 @@ and power recovery of revision B. So far:
   (`--only power,ir`). The power recovery's target is therefore at most 302.3 mW.
 - Revision B's recovery gates the clocks of the register files, the maps and rarely loaded
   registers (doc/plan.rst, Clock gating of the memories). On its layout rb3 (commit 4188a2d)
-  sign-off reads 220.30 mW on the window, 49.0% below rb2, with setup and hold met at both
-  corners; the table for rb3 below gives the rest. **Revision B at the current commit is not signed off**: its whole sign-off has not
+  sign-off reads 220.30 mW on the window, 49.0% below rb2, and 1.62% and 1.80% of IR drop, with
+  setup and hold met at both corners; the table for rb3 below gives the rest. **Revision B at the current commit is not signed off**: its whole sign-off has not
   been run on the recovered layout, nor has `make signoff` for release 1.1.
 
 Since release 1.0, revision B's DEF comparison and the views check read DEF sections with one
@@ -51,7 +51,8 @@ Open:
 - eco/rev_b/4_cts.tcl repeats the tree repair and report lines of flow/4_cts.tcl, which stays
   as it is because revision A's flow is frozen and the file is an input of its stage stamps.
 - The clock tree's buffer sizes and depth were not planned beyond the memory branches; the mean
-  register arrival at SS rose from 313.4 ps on rb2 to 349.3 ps on rb3 at the tree stage.
+  register arrival at SS rose from 313.4 ps on rb2 to 353.7 ps on rb3, and the skew from 112.3
+  to 165.4 ps, led by the hold queue's read clocks.
 - A group or matrix write cut by `presetn` may or may not be made, and revision B's bench
   accepts either, but only "made" has ever been seen. The RTL explains it: `presetn` reaches the
   core through two `pclk` and two `clk` synchronizer stages, at least one `pclk` cycle after it
@@ -104,7 +105,8 @@ Figures of rb3, built from commit 4188a2d; runs: Revision B power recovery (rb3)
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
 | Power on the sustained window | at most 302.3 mW, 30% below rb2's 431.91 | 220.30 mW (49.0% below): register files 3.1, maps 11.7, route tables 32.7, stated 76.0, registers 41.0, clock tree 22.1 | sign-off `--only power,ir,slack`, rb3 | met |
-| Static IR drop on the window | 3% | see the run record | sign-off `--only power,ir,slack`, rb3 | see below |
+| Static IR drop on the window | 3% | 1.62% VDD, 1.80% VSS (estimate, typical-only memory views; rb2 2.25% and 2.45%) | sign-off `--only power,ir,slack`, rb3 | met |
+| Clock tree | | mean register arrival 353.7 ps at SS (rb2 313.4), 1,680 tree buffers (rb2 1,891), skew 165.4 ps at SS with the hold queue's read clocks the latest at 470.9 ps (rb2 112.3) | `make DESIGN=planet_p2p_revb clock-figures`, rb3 | |
 | Setup, SS, both modes | >= 0 | +21.6 ps func, +168.6 ps shift | sign-off `--only power,ir,slack`, rb3 | met |
 | Hold, SS and FF, both modes | >= 0 | +8.8 ps at FF, +30.9 ps at SS | sign-off `--only power,ir,slack`, rb3 | met |
 | Bench on the patched RTL | pass | pass, 11.204 G descriptors/s, 8 / 5 cycles at most | sign-off `--only lock,design,bench`, 1d3c26d | met |
