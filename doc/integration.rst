@@ -124,6 +124,11 @@ feed them, is 2.33% (VDD) and 2.39% (VSS) on revision A and 2.25% and 2.45% on r
 of the 3% at the block's M9 pins: 0.67 points of VDD and 0.61 of VSS with revision A, 0.75 and
 0.55 with rb2. Both figures rest on typical-only memory views, so they are estimates.
 
+Revision B's power recovery gates the clocks of the hold-queue register files, the maps and
+rarely loaded registers. Its layout rb3 reads 220.30 mW and 1.62% (VDD) and 1.80% (VSS) on the
+same window, and its mean register arrival of ``clk`` is 353.7 ps at SS. rb3 is not signed off
+yet, so the figures of rb2 above remain those of a delivered revision B.
+
 Hand-off views
 --------------
 
