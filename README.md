@@ -37,6 +37,10 @@ and power recovery of revision B. So far:
   setup and hold met at both corners; the table for rb3 below gives the rest. **Revision B at the current commit is not signed off**: its whole sign-off has not
   been run on the recovered layout, nor has `make signoff` for release 1.1.
 
+CI runs both revisions side by side (`make ci`). `.ci/run` on a fresh clone of commit 0668dcb
+with an empty HOME passed in about 49 min (revision A 8 passed, revision B 11 passed); the
+commits after it change only documents and run records.
+
 Since release 1.0, revision B's DEF comparison and the views check read DEF sections with one
 shared reader, and the comparison's test also sees a cut-off DEF refused; both checks and their
 failing tests were run again on the release's layouts and passed.
