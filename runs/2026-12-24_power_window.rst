@@ -30,8 +30,8 @@ Breakdown
 ---------
 
 ``scripts/power_breakdown.py`` sorts sign-off's ``power/instances.tsv`` by kind of cell and
-adds the memories' stated power (3, 2 and 1.5 mW a macro, 76.0 mW in all), which sign-off adds
-to each memory beyond its Liberty view. Its totals equal sign-off's ``power_mw`` to the
+adds the memories' stated power, which it reads from the limits file (3, 2 and 1.5 mW a macro,
+76.0 mW in all) and which sign-off adds to each memory beyond its Liberty view. Its totals equal sign-off's ``power_mw`` to the
 digits shown. The whole-run column of revision B comes from its release 1.0 sign-off.
 
 ==============================  ==========  ==========  ==========

@@ -3,12 +3,11 @@
 import argparse
 import csv
 import sys
+import tomllib
 
-STATED_MW = {"fakeram_256x128": 3.0, "fakeram_256x64": 2.0, "fakeregfile_64x64": 1.5}
 
-
-def kind_of(instance, cell):
-    if cell in STATED_MW:
+def kind_of(instance, cell, memories):
+    if cell in memories:
         return "memory " + cell
     if cell.startswith("ICG"):
         return "clock gates"
@@ -30,7 +29,14 @@ def kind_of(instance, cell):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("instances", help="power/instances.tsv of a sign-off run")
+    parser.add_argument("--limits", default="signoff/planet_p2p.limits.toml",
+                        help="limits file whose [power] macro_mw gives each memory's stated power")
     args = parser.parse_args()
+
+    with open(args.limits, "rb") as limits:
+        stated_mw = tomllib.load(limits).get("power", {}).get("macro_mw")
+    if not stated_mw:
+        sys.exit(f"{args.limits}: no [power] macro_mw")
 
     power = {}
     count = {}
@@ -45,14 +51,14 @@ def main():
                 watts = float(row["total_w"])
             except ValueError:
                 sys.exit(f"{args.instances}: line {reader.line_num} has no number: {row['total_w']}")
-            kind = kind_of(row["instance"], row["cell"])
+            kind = kind_of(row["instance"], row["cell"], stated_mw)
             power[kind] = power.get(kind, 0.0) + watts * 1000.0
             count[kind] = count.get(kind, 0) + 1
             rows += 1
     if rows == 0:
         sys.exit(f"{args.instances}: no instances")
 
-    stated = sum(STATED_MW[kind.split()[1]] * count[kind] for kind in count if kind.startswith("memory "))
+    stated = sum(stated_mw[kind.split()[1]] * count[kind] for kind in count if kind.startswith("memory "))
     for kind in sorted(power, key=lambda name: -power[name]):
         print(f"{kind:32s} {count[kind]:8d} {power[kind]:9.2f}")
     print(f"{'stated memory power':32s} {'':8s} {stated:9.2f}")
