@@ -30,7 +30,8 @@ proc clock_name {clock} {
 # model's tables, so the setup constraint is the period less the slack and the hold constraint
 # is the negative slack. Only paths that the same clock launches and captures count. A port
 # whose paths all end under a path delay exception is written as such, with the latest arrival
-# that the exception allows and the period.
+# that the exception allows and the period. Each group gives several paths, since its worst one
+# can end at a pin under a max delay with no capturing clock, as the reset bypass does.
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set period [get_property $clock period]
@@ -42,7 +43,7 @@ foreach clock [all_clocks] {
         set value ""
         set excepted ""
         foreach path_end [find_timing_paths -${transition}_from $port -path_delay $delay_type \
-                            -group_path_count 1 -endpoint_path_count 1] {
+                            -group_path_count 8 -endpoint_path_count 1] {
           if {[clock_name [$path_end source_clk]] ne $name || [clock_name [$path_end target_clk]] ne $name} {
             continue
           }
