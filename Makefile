@@ -328,7 +328,8 @@ endef
 # patch; then revision A's whole sign-off run beside every script of our own on both revisions:
 # floorplan and flow checks (utilization among them), cell counts and SLVT, region density, clock
 # figures, equivalence, scan shift and four-state simulation, the views with their check, and
-# revision B's DEF comparison; then revision B's whole run, so that one whole run goes at a time.
+# revision B's DEF comparison, and the idle return test on both RTLs with its failing case; then
+# revision B's whole run, so that one whole run goes at a time.
 # Any failure makes the target fail, after the rest has run. SIGNOFF_ARGS=--record records the
 # figures, SIGNOFF_ARGS=--release runs the release bars.
 SIGNOFF_ARGS ?=
@@ -356,7 +357,8 @@ signoff-run-a:
 signoff-own-checks:
 	$(call run_steps,own checks,"$(MAKE) -k $(OWN_CHECKS)" "$(PYTHON) scripts/check_cells.py $(BUILD)/final.def" \
 		"$(REVB_MAKE) -k DFT_DIR=build/dft_revb $(OWN_CHECKS)" "$(PYTHON) scripts/check_cells.py $(REVB_BUILD)/final.def" \
-		"$(MAKE) revb-def-compare" "$(MAKE) revb-def-compare-test")
+		"$(MAKE) revb-def-compare" "$(MAKE) revb-def-compare-test" \
+		"$(MAKE) idle-return" "$(MAKE) revb-idle-return" "$(MAKE) revb-idle-return-test")
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(DESIGN) build/signoff/$(DESIGN).early
@@ -392,6 +394,28 @@ xprop-sim: $(CELL_MODELS)
 	$(call NETLIST_SIM_RUN,$(DFT_DIR),tests/xprop/files.f,xprop_reset_tb,$(CELL_MODELS) $(SIM_NETLIST)) \
 		2>&1 | tee $(DFT_DIR)/xprop_sim.log
 	grep -q "^XPROP RESET PASSED" $(DFT_DIR)/xprop_sim.log
+
+# IDLE RETURN TEST ON THE RTL
+# Token returns after a long idle stretch, on revision A's rtl/ here and on revision B's patched
+# RTL in eco/rev_b/rev_b.mk. The RTL runs through the netlist command, whose four states, seed and
+# four threads suit it too. A run passes only on the test's own last line.
+IDLE_RETURN_DIR = build/idle_return
+IDLE_RETURN_LIST = tests/idle_return/files.f
+IDLE_RETURN_TOP = idle_return_tb
+
+# $(1): file list of the RTL. The shell reads its names when the run starts, because revision B's
+# copy and its list are written by the same recipe.
+idle_return_sources = $$(sed -e 's://.*::' -e 's:\#.*::' -e '/^[[:space:]]*[-+]/d' $(1))
+
+# $(1): file list of the RTL
+idle_return_run = $(call NETLIST_SIM_RUN,tests/idle_return,$(IDLE_RETURN_LIST),$(IDLE_RETURN_TOP),$(call idle_return_sources,$(1)))
+
+.PHONY: idle-return
+
+idle-return:
+	@mkdir -p $(IDLE_RETURN_DIR)/reva
+	$(call idle_return_run,rtl/files.f) 2>&1 | tee $(IDLE_RETURN_DIR)/reva/sim.log
+	tail -n 1 $(IDLE_RETURN_DIR)/reva/sim.log | grep -qx "IDLE RETURN PASSED"
 
 # REVISION B
 include eco/rev_b/rev_b.mk

@@ -270,7 +270,11 @@ cases held as planned.
        outside that window. The route table stays ungated. The memory gates are sized for the
        memory clock pin.
      - The flow's timing at SS with the gates' setup checks, and sign-off's ``slack``; the
-       assertion runs in every bench run on RTL and netlists.
+       assertion runs in every bench run on RTL and netlists. ``make revb-idle-return`` holds
+       descriptors in four pipes over 3,000 idle cycles and then returns their tokens, one in
+       the first cycle after the idle stretch, two in one cycle, and one beside a new
+       descriptor of the same slot. ``make revb-idle-return-test`` takes the return term out of
+       the read gate's enable and passes only if the test's own data checks fail.
    * - 2
      - At the rated load every route table and map would be read in every cycle, so their
        gates would save nothing in the power that sign-off measures.
@@ -279,3 +283,24 @@ cases held as planned.
        in 45% of the cycles and the maps' in 36%, because many descriptors need no lookup. The
        map is gated, the route table is not (case 1).
      - Sign-off's ``power`` on the recovered layout, against rb2's windowed figure.
+
+Open points of the interface seen by the idle return test
+----------------------------------------------------------
+
+Writing the idle return test from the interface document left these points open. The test
+leaves them free or bounds them with limits of its own, and none of them has a bench case.
+
+- Whether a descriptor of a slot that is accepted in the cycle of that slot's token return is
+  held is not stated. Only its order behind the released entries is fixed. In revision B's RTL
+  it comes out held.
+- Latency is bounded for an unheld descriptor (8 cycles) and for the first held descriptor of
+  a return (5, and 4 where nothing competes), but not for the later entries of a drain or for
+  a flush token, and "competes" is not defined. The test allows 64 cycles for those, and saw
+  drains end up to 13 cycles after their return.
+- The order among sources that have no slot is not stated.
+- The plan says that a memory with no clock edge keeps its last read data, but not what the
+  register file does on a clock edge without a read. The bench's model drives unknown data
+  then, so a missed read shows in simulation as unknown bits rather than as the stale word
+  that finding 1 describes.
+- With the token time-out on at the default tick period, an idle stretch over roughly 12,000
+  cycles sends held tokens again, so the test runs with the time-out off.

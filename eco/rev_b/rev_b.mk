@@ -11,7 +11,8 @@ REVB_SIGNOFF = signoff/$(REVB_DESIGN).toml
 REVA_BUILD = build/planet_p2p
 COMPARE_DEF = $(PYTHON) eco/rev_b/compare_def.py
 
-.PHONY: ci-revision-b revb revb-sources revb-start revb-design revb-def-compare revb-def-compare-test revb-frozen revb-early
+.PHONY: ci-revision-b revb revb-sources revb-start revb-design revb-def-compare revb-def-compare-test revb-frozen revb-early \
+	revb-idle-return revb-idle-return-test
 
 # STAGE SETTINGS
 # Under DESIGN=planet_p2p_revb synthesis reads the patched copy and the floorplan the start DEF
@@ -76,6 +77,8 @@ $(REVB_START_DEF): $(REVB_BUILD)/stamps/start.sha256
 #   make DESIGN=planet_p2p_revb STAGE     one stage or check of the Makefile (synth, floorplan ... final, gds, check)
 #   make revb-def-compare-test            the comparison must fail on a moved macro and on a moved M9 strap
 #   make revb-frozen, make revb-early     sign-off of the frozen floorplan and of the placed design
+#   make revb-idle-return                 token returns after a long idle stretch on the patched RTL
+#   make revb-idle-return-test            that test must fail with the hold queue's read gate broken
 revb: $(REVB_DESIGN_FILE)
 	$(REVB_MAKE) final gds check
 	$(MAKE) revb-def-compare
@@ -107,6 +110,45 @@ revb-def-compare-test: $(REVB_START_DEF) eco/rev_b/compare_def.py eco/rev_b/shif
 	$(call expect_compare,1,strap_moved,$(REVB_START_DEF),$(REVB_COMPARE)/strap_moved.def)
 	$(call expect_compare,2,cut_off,$(REVB_START_DEF),$(REVB_COMPARE)/cut_off.def)
 
+# IDLE RETURN TEST
+# Each run copies the patched RTL into a folder of its own, so that a rebuild of the patched sources
+# cannot change a run under way. The fault copy has the return term taken out of the hold queue's
+# read gate, so a return after idle reads a closed memory, and the test must catch that itself.
+REVB_IDLE_RETURN = $(IDLE_RETURN_DIR)/revb
+REVB_IDLE_FAULT = $(IDLE_RETURN_DIR)/fault
+IDLE_RETURN_FAULT = tests/cases/idle_return_fault.patch
+IDLE_RETURN_DATA_CHECKS = unknown bits|stale|content|order|missing
+
+# $(1): folder of the copy, with its file list from the repository root
+define idle_return_copy
+rm -rf $(1)
+mkdir -p $(1)
+cp -r $(REVB_SOURCES)/rtl $(1)/
+sed -E -e '/^[[:space:]]*(\/\/|#|$$)/b' -e 's:^([[:space:]]*)(\+incdir\+)?:\1\2$(1)/:' $(1)/rtl/files.f > $(1)/rtl.f
+endef
+
+revb-idle-return: $(REVB_RTL_LIST)
+	$(call idle_return_copy,$(REVB_IDLE_RETURN))
+	$(call idle_return_run,$(REVB_IDLE_RETURN)/rtl.f) 2>&1 | tee $(REVB_IDLE_RETURN)/sim.log
+	tail -n 1 $(REVB_IDLE_RETURN)/sim.log | grep -qx "IDLE RETURN PASSED"
+
+# Passes only when the run fails on one of the test's own data checks. The release engine's
+# assertion on a read outside the window fires too, and no define leaves it out.
+revb-idle-return-test: $(REVB_RTL_LIST) $(IDLE_RETURN_FAULT)
+	$(call idle_return_copy,$(REVB_IDLE_FAULT))
+	patch -d $(REVB_IDLE_FAULT) -p1 --batch --no-backup-if-mismatch < $(IDLE_RETURN_FAULT)
+	@code=0; $(call idle_return_run,$(REVB_IDLE_FAULT)/rtl.f) > $(REVB_IDLE_FAULT)/sim.log 2>&1 || code=$$?; \
+	if [ $$code -eq 0 ]; then echo "idle return test passed with the broken read gate"; exit 1; fi; \
+	if ! grep "^IDLE RETURN FAILED" $(REVB_IDLE_FAULT)/sim.log; then \
+		echo "idle return test stopped with exit $$code and no result line"; exit 1; fi; \
+	echo "failed checks of the test, by name:"; \
+	sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(REVB_IDLE_FAULT)/sim.log | sort | uniq -c; \
+	if ! grep -E -m 4 "^FAIL ($(IDLE_RETURN_DATA_CHECKS)):" $(REVB_IDLE_FAULT)/sim.log; then \
+		echo "no data check of the test caught the broken read gate"; exit 1; fi; \
+	if grep -q "hold memory read outside its clock window" $(REVB_IDLE_FAULT)/sim.log; then \
+		echo "the release engine's read window assertion fired as well"; fi; \
+	echo "IDLE RETURN TEST PASSED"
+
 # SIGN-OFF
 revb-frozen: $(REVB_DESIGN_FILE)
 	signoff run $(REVB_SIGNOFF) --only frozen --out build/signoff/revb.frozen -j $(SIGNOFF_JOBS)
@@ -124,4 +166,5 @@ ci-revision-b: $(REVB_DESIGN_FILE)
 		"$(MAKE) revb-def-compare" "$(MAKE) revb-def-compare-test" "$(MAKE) revb-frozen" \
 		"$(REVB_MAKE) clock-figures" "$(MAKE) revb-early" \
 		"$(PYTHON) scripts/check_cells.py $(REVB_BUILD)/synth/$(TOP).v --max-cells 110000" \
-		"$(PYTHON) scripts/check_cells.py $(REVB_BUILD)/final.def" "$(REVB_MAKE) equiv-final")
+		"$(PYTHON) scripts/check_cells.py $(REVB_BUILD)/final.def" "$(REVB_MAKE) equiv-final" \
+		"$(MAKE) revb-idle-return" "$(MAKE) revb-idle-return-test")

@@ -1,0 +1,2 @@
+-f tb/models/files.f
+tests/idle_return/idle_return_tb.sv
