@@ -252,3 +252,33 @@ flow figures as rc3. The later rows and their records name commits of the presen
      - 0 (router)
      - 105,520 synthesized, 148,752 final, 59.0%
      - Revision B power recovery (rb3)
+   * - Revision B tree trial: 60 ps leaves, strong trunk
+     - 4188a2d
+     - tree stage
+     - -0.09 (tree stage)
+     - -0.0001
+     - +5.2 FF
+     - not read
+     - not read
+     - 21,111 hold buffers (rb3 10,261)
+     - Revision B clock tree depth
+   * - Revision B tree trial: 60 ps leaves, strong trunk, gates copied
+     - 4188a2d
+     - tree stage
+     - +0.58 (tree stage)
+     - 0
+     - +1.1 FF
+     - not read
+     - not read
+     - 11,197 hold buffers, 872 tree buffers
+     - Revision B clock tree depth
+   * - Revision B tree trial: gates copied
+     - 4188a2d
+     - tree stage
+     - +0.15 (tree stage)
+     - 0
+     - +2.2 FF
+     - not read
+     - not read
+     - 12,117 hold buffers, 1,303 tree buffers
+     - Revision B clock tree depth
