@@ -328,8 +328,8 @@ endef
 # patch; then revision A's whole sign-off run beside every script of our own on both revisions:
 # floorplan and flow checks (utilization among them), cell counts and SLVT, region density, clock
 # figures, equivalence, scan shift and four-state simulation, the views with their check, and
-# revision B's DEF comparison, and the idle return test on both RTLs with its failing case; then
-# revision B's whole run, so that one whole run goes at a time.
+# revision B's DEF comparison, and the idle return and group write tests with their failing cases;
+# then revision B's whole run, so that one whole run goes at a time.
 # Any failure makes the target fail, after the rest has run. SIGNOFF_ARGS=--record records the
 # figures, SIGNOFF_ARGS=--release runs the release bars.
 SIGNOFF_ARGS ?=
@@ -358,7 +358,8 @@ signoff-own-checks:
 	$(call run_steps,own checks,"$(MAKE) -k $(OWN_CHECKS)" "$(PYTHON) scripts/check_cells.py $(BUILD)/final.def" \
 		"$(REVB_MAKE) -k DFT_DIR=build/dft_revb $(OWN_CHECKS)" "$(PYTHON) scripts/check_cells.py $(REVB_BUILD)/final.def" \
 		"$(MAKE) revb-def-compare" "$(MAKE) revb-def-compare-test" \
-		"$(MAKE) idle-return" "$(MAKE) revb-idle-return" "$(MAKE) revb-idle-return-test")
+		"$(MAKE) idle-return" "$(MAKE) revb-idle-return" "$(MAKE) revb-idle-return-test" \
+		"$(MAKE) revb-group-write" "$(MAKE) revb-group-write-test")
 
 clean:
 	rm -rf $(BUILD) build/signoff/$(DESIGN) build/signoff/$(DESIGN).early
@@ -405,10 +406,10 @@ IDLE_RETURN_TOP = idle_return_tb
 
 # $(1): file list of the RTL. The shell reads its names when the run starts, because revision B's
 # copy and its list are written by the same recipe.
-idle_return_sources = $$(sed -e 's://.*::' -e 's:\#.*::' -e '/^[[:space:]]*[-+]/d' $(1))
+rtl_sources = $$(sed -e 's://.*::' -e 's:\#.*::' -e '/^[[:space:]]*[-+]/d' $(1))
 
 # $(1): file list of the RTL
-idle_return_run = $(call NETLIST_SIM_RUN,tests/idle_return,$(IDLE_RETURN_LIST),$(IDLE_RETURN_TOP),$(call idle_return_sources,$(1)))
+idle_return_run = $(call NETLIST_SIM_RUN,tests/idle_return,$(IDLE_RETURN_LIST),$(IDLE_RETURN_TOP),$(call rtl_sources,$(1)))
 
 .PHONY: idle-return
 

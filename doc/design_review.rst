@@ -284,11 +284,12 @@ cases held as planned.
        map is gated, the route table is not (case 1).
      - Sign-off's ``power`` on the recovered layout, against rb2's windowed figure.
 
-Open points of the interface seen by the idle return test
-----------------------------------------------------------
+Open points of the interface seen by the new tests
+--------------------------------------------------
 
-Writing the idle return test from the interface document left these points open. The test
-leaves them free or bounds them with limits of its own, and none of them has a bench case.
+Writing the idle return test and revision B's group write test from the interface document left
+these points open. The tests leave them free or bound them with limits of their own, and none
+of them has a bench case.
 
 - Whether a descriptor of a slot that is accepted in the cycle of that slot's token return is
   held is not stated. Only its order behind the released entries is fixed. In revision B's RTL
@@ -304,3 +305,10 @@ leaves them free or bounds them with limits of its own, and none of them has a b
   that finding 1 describes.
 - With the token time-out on at the default tick period, an idle stretch over roughly 12,000
   cycles sends held tokens again, so the test runs with the time-out off.
+- Whether DATA0 to DATA3 keep their values after a command is not stated. The group write test
+  relies on it, writing a table word's data once for all eight pipes.
+- Whether a peer leaf may name its own pipe's port is not stated. The RTL accepts it.
+- No bound is given on how long a group or permission command takes. The test allows 100
+  STATUS reads.
+- The order among unheld descriptors of different slots of one pipe is not fixed, so the test
+  matches egress words slot by slot.

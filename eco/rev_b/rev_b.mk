@@ -79,6 +79,8 @@ $(REVB_START_DEF): $(REVB_BUILD)/stamps/start.sha256
 #   make revb-frozen, make revb-early     sign-off of the frozen floorplan and of the placed design
 #   make revb-idle-return                 token returns after a long idle stretch on the patched RTL
 #   make revb-idle-return-test            that test must fail with the hold queue's read gate broken
+#   make revb-group-write                 group writes in every pipe and slot, seen at egress and read back
+#   make revb-group-write-test            that test must fail with bit 1 of a written group stored as 0
 revb: $(REVB_DESIGN_FILE)
 	$(REVB_MAKE) final gds check
 	$(MAKE) revb-def-compare
@@ -120,7 +122,7 @@ IDLE_RETURN_FAULT = tests/cases/idle_return_fault.patch
 IDLE_RETURN_DATA_CHECKS = unknown bits|stale|content|order|missing
 
 # $(1): folder of the copy, with its file list from the repository root
-define idle_return_copy
+define revb_rtl_copy
 rm -rf $(1)
 mkdir -p $(1)
 cp -r $(REVB_SOURCES)/rtl $(1)/
@@ -128,14 +130,14 @@ sed -E -e '/^[[:space:]]*(\/\/|#|$$)/b' -e 's:^([[:space:]]*)(\+incdir\+)?:\1\2$
 endef
 
 revb-idle-return: $(REVB_RTL_LIST)
-	$(call idle_return_copy,$(REVB_IDLE_RETURN))
+	$(call revb_rtl_copy,$(REVB_IDLE_RETURN))
 	$(call idle_return_run,$(REVB_IDLE_RETURN)/rtl.f) 2>&1 | tee $(REVB_IDLE_RETURN)/sim.log
 	tail -n 1 $(REVB_IDLE_RETURN)/sim.log | grep -qx "IDLE RETURN PASSED"
 
 # Passes only when the run fails on one of the test's own data checks. The release engine's
 # assertion on a read outside the window fires too, and no define leaves it out.
 revb-idle-return-test: $(REVB_RTL_LIST) $(IDLE_RETURN_FAULT)
-	$(call idle_return_copy,$(REVB_IDLE_FAULT))
+	$(call revb_rtl_copy,$(REVB_IDLE_FAULT))
 	patch -d $(REVB_IDLE_FAULT) -p1 --batch --no-backup-if-mismatch < $(IDLE_RETURN_FAULT)
 	@code=0; $(call idle_return_run,$(REVB_IDLE_FAULT)/rtl.f) > $(REVB_IDLE_FAULT)/sim.log 2>&1 || code=$$?; \
 	if [ $$code -eq 0 ]; then echo "idle return test passed with the broken read gate"; exit 1; fi; \
@@ -148,6 +150,43 @@ revb-idle-return-test: $(REVB_RTL_LIST) $(IDLE_RETURN_FAULT)
 	if grep -q "hold memory read outside its clock window" $(REVB_IDLE_FAULT)/sim.log; then \
 		echo "the release engine's read window assertion fired as well"; fi; \
 	echo "IDLE RETURN TEST PASSED"
+
+# GROUP WRITE TEST
+# Revision B only, since revision A refuses the group and permission targets. The copies and their
+# file lists are made as for the idle return test. The fault copy stores bit 1 of every written
+# group as 0, in all eight pipes, because the permission unit has no pipe number to pick one by.
+GROUP_WRITE_DIR = build/group_write
+GROUP_WRITE_LIST = tests/group_write/files.f
+GROUP_WRITE_TOP = group_write_tb
+REVB_GROUP_WRITE = $(GROUP_WRITE_DIR)/revb
+REVB_GROUP_FAULT = $(GROUP_WRITE_DIR)/fault
+GROUP_WRITE_FAULT = tests/cases/group_write_fault.patch
+GROUP_WRITE_DATA_CHECKS = word order stray read-back counter
+
+# $(1): file list of the RTL
+group_write_run = $(call NETLIST_SIM_RUN,tests/group_write,$(GROUP_WRITE_LIST),$(GROUP_WRITE_TOP),$(call rtl_sources,$(1)))
+
+.PHONY: revb-group-write revb-group-write-test
+
+revb-group-write: $(REVB_RTL_LIST)
+	$(call revb_rtl_copy,$(REVB_GROUP_WRITE))
+	$(call group_write_run,$(REVB_GROUP_WRITE)/rtl.f) 2>&1 | tee $(REVB_GROUP_WRITE)/sim.log
+	tail -n 1 $(REVB_GROUP_WRITE)/sim.log | grep -qx "GROUP WRITE PASSED"
+
+# Passes only when the run fails on one of the test's own data checks
+revb-group-write-test: $(REVB_RTL_LIST) $(GROUP_WRITE_FAULT)
+	$(call revb_rtl_copy,$(REVB_GROUP_FAULT))
+	patch -d $(REVB_GROUP_FAULT) -p1 --batch --no-backup-if-mismatch < $(GROUP_WRITE_FAULT)
+	@code=0; $(call group_write_run,$(REVB_GROUP_FAULT)/rtl.f) > $(REVB_GROUP_FAULT)/sim.log 2>&1 || code=$$?; \
+	if [ $$code -eq 0 ]; then echo "group write test passed with bit 1 of written groups stored as 0"; exit 1; fi; \
+	if ! grep "^GROUP WRITE FAILED" $(REVB_GROUP_FAULT)/sim.log; then \
+		echo "group write test stopped with exit $$code and no result line"; exit 1; fi; \
+	echo "failed checks of the test, by name:"; \
+	sed -n 's/^failed \(.*\) checks: /\1 /p' $(REVB_GROUP_FAULT)/sim.log; \
+	caught=0; for name in $(GROUP_WRITE_DATA_CHECKS); do \
+		grep -m 1 "^FAIL $$name:" $(REVB_GROUP_FAULT)/sim.log && caught=1; done; \
+	if [ $$caught -eq 0 ]; then echo "no data check of the test caught the stored group bit"; exit 1; fi; \
+	echo "GROUP WRITE TEST PASSED"
 
 # SIGN-OFF
 revb-frozen: $(REVB_DESIGN_FILE)
@@ -167,4 +206,5 @@ ci-revision-b: $(REVB_DESIGN_FILE)
 		"$(REVB_MAKE) clock-figures" "$(MAKE) revb-early" \
 		"$(PYTHON) scripts/check_cells.py $(REVB_BUILD)/synth/$(TOP).v --max-cells 110000" \
 		"$(PYTHON) scripts/check_cells.py $(REVB_BUILD)/final.def" "$(REVB_MAKE) equiv-final" \
-		"$(MAKE) revb-idle-return" "$(MAKE) revb-idle-return-test")
+		"$(MAKE) revb-idle-return" "$(MAKE) revb-idle-return-test" \
+		"$(MAKE) revb-group-write" "$(MAKE) revb-group-write-test")

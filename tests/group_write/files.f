@@ -1,0 +1,2 @@
+-f tb/models/files.f
+tests/group_write/group_write_tb.sv
