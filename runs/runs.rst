@@ -282,3 +282,13 @@ flow figures as rc3. The later rows and their records name commits of the presen
      - not read
      - 12,117 hold buffers, 1,303 tree buffers
      - Revision B clock tree depth
+   * - Revision B rb3 rebuilt, whole sign-off with ``--record``
+     - 3aad4b3
+     - final, GDS, whole sign-off: SIGNOFF FAIL, 25 passed, the four constraint audits undecided at their 180-minute time-out
+     - +21.6
+     - 0
+     - +8.8 FF, +30.9 SS
+     - not read
+     - 0 (sign-off DRC)
+     - 105,520 synthesized, 148,752 final
+     - Whole sign-off of revision B's recovered layout (rb3)

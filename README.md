@@ -34,8 +34,13 @@ and power recovery of revision B. So far:
 - Revision B's recovery gates the clocks of the register files, the maps and rarely loaded
   registers (doc/plan.rst, Clock gating of the memories). On its layout rb3 (commit 4188a2d)
   sign-off reads 220.30 mW on the window, 49.0% below rb2, and 1.62% and 1.80% of IR drop, with
-  setup and hold met at both corners; the table for rb3 below gives the rest. **Revision B at the current commit is not signed off**: its whole sign-off has not
-  been run on the recovered layout, nor has `make signoff` for release 1.1.
+  setup and hold met at both corners; the table for rb3 below gives the rest.
+- rb3's whole sign-off ran once, at commit 3aad4b3 on a rebuilt layout, and did not pass:
+  `SIGNOFF FAIL`, 25 passed, while the four constraint audits (sdc, constrained, clocks,
+  exceptions) ended at their time-out of 180 minutes before either mode's audit had finished.
+  Every check that bears a figure passed with rb3's figures (runs: Whole sign-off of revision
+  B's recovered layout). **Revision B at the current commit is not signed off**, and `make
+  signoff` for release 1.1 has not been run.
 
 CI runs both revisions side by side (`make ci`). `.ci/run` on a fresh clone of commit 0668dcb
 with an empty HOME passed in about 49 min (revision A 8 passed, revision B 11 passed); the
@@ -43,20 +48,30 @@ commits after it change only documents and run records.
 
 Since release 1.0, revision B's DEF comparison and the views check read DEF sections with one
 shared reader, and the comparison's test also sees a cut-off DEF refused; both checks and their
-failing tests were run again on the release's layouts and passed.
+failing tests were run again on the release's layouts and passed. The views check takes several
+paths an input group since commit d185f41: on rb3 the worst falling `rst_n` path ends at the reset
+bypass under a max delay with no capturing clock, which had left the check without a line. Two
+tests of our own came with the recovery's review, each with a failing case: `make idle-return`
+(a token return after a long idle stretch, both revisions) and `make revb-group-write` (every
+group bit of every pipe and slot, which the locked bench's surviving mutant escapes).
 
 Open:
 
-- Revision B at the current commit (layout rb3) has not had its whole sign-off, its hand-off
-  views or `make signoff` with `--release`, so release 1.1 is not made.
-- signoff/pending lists the project's own items of the recovery: mutant 21 survives on revision
-  B's bench (29 of 30, above the bar, and the bench is locked in this job), and the review's
-  case of a token return after a long idle stretch has no test of its own yet.
+- Revision B at the current commit (layout rb3) has no passing whole sign-off: the constraint
+  audits need more than their 180 minutes on rb3, about 20 minutes more by their rate at the
+  end, where revision A's and rb2's ended within whole runs of about 2 hours. The cause is not
+  yet found; a longer patience alone would make `make signoff` with `--release` longer than 6
+  hours. Release 1.1 is not made.
+- signoff/pending lists the project's own item of the recovery: mutant 21 survives on revision
+  B's bench (29 of 30, above the bar, and the bench is locked in this job); `make
+  revb-group-write-test` catches that fault in every pipe.
 - eco/rev_b/4_cts.tcl repeats the tree repair and report lines of flow/4_cts.tcl, which stays
   as it is because revision A's flow is frozen and the file is an input of its stage stamps.
-- The clock tree's buffer sizes and depth were not planned beyond the memory branches; the mean
-  register arrival at SS rose from 313.4 ps on rb2 to 353.7 ps on rb3, and the skew from 112.3
-  to 165.4 ps, led by the hold queue's read clocks.
+- The clock tree's mean register arrival at SS rose from 313.4 ps on rb2 to 353.7 ps on rb3,
+  and the skew from 112.3 to 165.4 ps, led by the hold queue's read clocks. Three trial trees
+  from rb3's placement (slower leaves with a strong trunk, copies of the clock gates, both)
+  brought the mean arrival down to 318 ps but none lowered the power estimate, so rb3's tree
+  stays (runs: Revision B clock tree depth).
 - A group or matrix write cut by `presetn` may or may not be made, and revision B's bench
   accepts either, but only "made" has ever been seen. The RTL explains it: `presetn` reaches the
   core through two `pclk` and two `clk` synchronizer stages, at least one `pclk` cycle after it
@@ -122,7 +137,10 @@ Figures of rb3, built from commit 4188a2d; runs: Revision B power recovery (rb3)
 | Macros and power grid by DEF | equal to revision A's floorplan | 40 macros and 176,802 supply shapes equal; the comparison's failing test passes | `make revb-def-compare revb-def-compare-test`, rb3 | met |
 | Equivalence of the routed netlist with the patched RTL | proved | equivalent in both steps | `make DESIGN=planet_p2p_revb equiv-final`, rb3 | met |
 | Scan shift, four-state reset | pass | 32 chains of 2,178 bits, no mismatch; no unknown control output over 894 cycles | `scan-sim`, `xprop-sim`, rb3 | met |
-| Whole sign-off, hand-off views, release 1.1 | SIGNOFF PASS | not run | | open |
+| Hand-off views | check passes | 13,020 arcs a corner within 1.16 ps of the block's timing, 3,237 LEF pins equal to the DEF; the check's failing test passes | `make DESIGN=planet_p2p_revb views views-check-test`, rb3 rebuilt at 3aad4b3 | met |
+| Token return after a long idle stretch; group writes | pass, each with a failing case | 979 checks, 56 of 56 descriptors; 5,994 checks, 256 of 256 words; both failing cases fail | `make revb-idle-return revb-idle-return-test revb-group-write revb-group-write-test`, 3aad4b3 | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; sdc, constrained, clocks and exceptions undecided at their 180-minute time-out | `signoff run --record`, rb3 at 3aad4b3 | open |
+| Release 1.1 | `make signoff` with `--release` passes | not run | | open |
 
 ### Revision B of release 1.0 (`planet_p2p_revb`, layout rb2)
 
