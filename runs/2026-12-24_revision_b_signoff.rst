@@ -65,8 +65,22 @@ and 2 h 1 min for the whole runs), on the same constraints: ``constraints/`` is 
 release 1.0. What rb3 adds is the clock gating of the recovery, with 1,082 clock gates in its tree (rb2's
 count was not read for this record), so each timing update after a port's constraint changes
 may have many more gated clock paths to bring up to date. That is a suspected cause, not yet
-shown: a timing run of our own that times single ports on rb3 and
-on revision A is the next step.
+shown. A first timing run of our own (not committed) loaded each layout with its final DEF and
+SPEF at SS, with the ``func`` constraints and propagated clocks, and timed seven ports one at a
+time: set an input delay, then list every path from the port, late and early. Revision A came
+from the CI run's rebuild at the same commit (141,889 cells, rc4 again):
+
+==========================================  ==============  ===============
+What was timed                              Revision A      rb3
+==========================================  ==============  ===============
+first timing update                         135 s           182 s
+one port, late and early paths, each        1.7 to 2.5 s    1.5 to 2.7 s
+==========================================  ==============  ===============
+
+A CI run shared the machine with both, so the times are rough. Each port took about as long on
+both layouts, so this kind of query does not show the cause; the audit's own searches change no
+delay between ports, and they were not timed. Timing the audit's kind of search on both layouts
+is the next step.
 
 What follows
 ------------
