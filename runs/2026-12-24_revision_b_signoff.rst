@@ -77,10 +77,18 @@ first timing update                         135 s           182 s
 one port, late and early paths, each        1.7 to 2.5 s    1.5 to 2.7 s
 ==========================================  ==============  ===============
 
-A CI run shared the machine with both, so the times are rough. Each port took about as long on
-both layouts, so this kind of query does not show the cause; the audit's own searches change no
-delay between ports, and they were not timed. Timing the audit's kind of search on both layouts
-is the next step.
+A second run kept the constraints as written and only listed, for each of ten ports, every path
+from it and every path to it, late and early together, as a constraint audit does. The search
+from a port took 2.6 to 3.7 s on revision A and 2.5 to 3.3 s on rb3, the search to a port at
+most 0.3 s on both, and the first timing update 121 against 129 s. A CI run shared the machine
+with all four runs, so the times are rough.
+
+Neither run shows rb3 slower per port than revision A. At about 3 s a port, a pass over 3,231
+ports would take more than 2 hours on either layout, which does not fit revision A's earlier
+whole runs of about 2 hours, so these runs do not time the audit's own searches as it makes
+them. This is a replacement machine, and the earlier runs kept no time per check, so a slower
+machine is not ruled out either. Next: time the audit's first pass on revision A's layout on this
+machine (``--only sdc`` with an own ``--out``), to tell the machine from the layout.
 
 What follows
 ------------

@@ -60,8 +60,10 @@ Open:
 - Revision B at the current commit (layout rb3) has no passing whole sign-off: the constraint
   audits need more than their 180 minutes on rb3, about 20 minutes more by their rate at the
   end, where revision A's and rb2's ended within whole runs of about 2 hours. The cause is not
-  yet found; a longer patience alone would make `make signoff` with `--release` longer than 6
-  hours. Release 1.1 is not made.
+  yet found: timing runs of our own find a search from one port as long on revision A as on rb3,
+  and this machine is a replacement whose speed against the earlier one is not known. A longer
+  patience alone would make `make signoff` with `--release` longer than 6 hours. Release 1.1 is
+  not made.
 - signoff/pending lists the project's own item of the recovery: mutant 21 survives on revision
   B's bench (29 of 30, above the bar, and the bench is locked in this job); `make
   revb-group-write-test` catches that fault in every pipe.
