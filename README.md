@@ -42,9 +42,10 @@ and power recovery of revision B. So far:
   B's recovered layout). **Revision B at the current commit is not signed off**, and `make
   signoff` for release 1.1 has not been run.
 
-CI runs both revisions side by side (`make ci`). `.ci/run` on a fresh clone of commit 0668dcb
-with an empty HOME passed in about 49 min (revision A 8 passed, revision B 11 passed); the
-commits after it change only documents and run records.
+CI runs both revisions side by side (`make ci`). `.ci/run` on a fresh clone of commit 3aad4b3
+with an empty HOME and no other environment than `PATH` passed in 1 h 10 min (revision A 8
+passed, revision B 15 passed), sharing the machine with the end of rb3's sign-off; the commits
+after it change only documents and run records.
 
 Since release 1.0, revision B's DEF comparison and the views check read DEF sections with one
 shared reader, and the comparison's test also sees a cut-off DEF refused; both checks and their
