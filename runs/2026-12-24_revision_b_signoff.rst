@@ -63,9 +63,8 @@ from 20:04, when both runs started, to 22:57, when a CI run began on another clo
 The same audits of revision A and of rb2 ended within the whole runs of release 1.0 (1 h 58 min
 and 2 h 1 min for the whole runs), on the same constraints: ``constraints/`` is unchanged since
 release 1.0. What rb3 adds is the clock gating of the recovery, with 1,082 clock gates in its tree (rb2's
-count was not read for this record), so each timing update after a port's constraint changes
-may have many more gated clock paths to bring up to date. That is a suspected cause, not yet
-shown. A first timing run of our own (not committed) loaded each layout with its final DEF and
+count was not read for this record), so a search through the gated clocks might cost more on
+rb3. That was the suspected cause; the two runs below do not support it. A first timing run of our own (not committed) loaded each layout with its final DEF and
 SPEF at SS, with the ``func`` constraints and propagated clocks, and timed seven ports one at a
 time: set an input delay, then list every path from the port, late and early. Revision A came
 from the CI run's rebuild at the same commit (141,889 cells, rc4 again):
