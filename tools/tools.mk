@@ -118,3 +118,6 @@ NETLIST_SIM_THREADS ?= 4
 NETLIST_SIM_SEED ?= 1
 NETLIST_SIM_RUN = $(POPPY) sim --threads $(NETLIST_SIM_THREADS) --build-threads $(NETLIST_SIM_THREADS) \
 	-nospecify --seed $(NETLIST_SIM_SEED) -I $(1) -f $(2) $(4) --top $(3)
+
+# A parameter of the simulation's top module. $(1): name, $(2): value
+sim_parameter = -G $(1)=$(2)
