@@ -45,7 +45,7 @@ define stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final eco gds views picture readme-picture check density clock-figures equiv equiv-final early ci ci-revision-a model bench mutants signoff signoff-build-a signoff-build-b signoff-run-a signoff-own-checks clean FORCE
+.PHONY: all synth floorplan place cts route final eco gds views picture readme-picture check density clock-figures equiv equiv-final early ci ci-revision-a model bench mutants signoff signoff-build-a1 signoff-build-b signoff-run-a1 signoff-own-checks clean FORCE
 
 all: final
 
@@ -298,16 +298,16 @@ mutants:
 early: $(BUILD)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def -j $(SIGNOFF_JOBS)
 
-# The test command of continuous integration runs both revisions side by side. Each flow keeps
-# the thread count that built its signed-off layout, so that CI rebuilds the same layout.
-# Revision B starts from revision A's floorplan, which is built first.
+# The test command of continuous integration runs the two delivered revisions, A1 and B, side by
+# side. Each flow keeps the thread count that built its signed-off layout, so that CI rebuilds the
+# same layout. Both start from revision A's floorplan, which is built first.
 ci:
 	$(MAKE) floorplan
-	$(MAKE) -j2 ci-revision-a ci-revision-b
+	$(MAKE) -j2 ci-revision-a1 ci-revision-b
 
-# Revision A: the bench, coverage and mutants, the flow at full size through the routed ECO with
-# its gate, the clock figures, the early sign-off of the placed design, the cell count and the
-# equivalence of the routed netlist with the RTL.
+# Revision A as released, outside CI: the bench, coverage and mutants, the flow at full size
+# through the routed ECO with its gate, the clock figures, the early sign-off of the placed
+# design, the cell count and the equivalence of the routed netlist with the RTL.
 ci-revision-a:
 	$(call run_steps,revision A,"$(MAKE) bench" "$(MAKE) mutants" "$(MAKE) final check" "$(MAKE) clock-figures" \
 		"$(MAKE) early" "$(PYTHON) scripts/check_cells.py $(NETLIST) --max-cells 110000" \
@@ -324,12 +324,13 @@ echo "$(1): $$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
-# Both revisions rebuilt to GDS side by side from revision A's floorplan, revision B through its
-# patch; then revision A's whole sign-off run beside every script of our own on both revisions:
+# Revisions A1 and B rebuilt to GDS side by side from revision A's floorplan, each through its
+# patches; then revision A1's whole sign-off run beside every script of our own on both:
 # floorplan and flow checks (utilization among them), cell counts and SLVT, region density, clock
-# figures, equivalence, scan shift and four-state simulation, the views with their check, and
-# revision B's DEF comparison, and the idle return and group write tests with their failing cases;
-# then revision B's whole run, so that one whole run goes at a time.
+# figures, equivalence, scan shift and four-state simulation, the views with their check, the DEF
+# comparisons, the port tests with their failing run on revision A, and the idle return and group
+# write tests with their failing cases; then revision B's whole run, so that one whole run goes
+# at a time.
 # Any failure makes the target fail, after the rest has run. SIGNOFF_ARGS=--record records the
 # figures, SIGNOFF_ARGS=--release runs the release bars.
 SIGNOFF_ARGS ?=
@@ -338,27 +339,30 @@ OWN_CHECKS = check density clock-figures equiv-final scan-sim xprop-sim views
 signoff:
 	@status=0; \
 	$(MAKE) floorplan || status=1; \
-	$(MAKE) -k -j2 signoff-build-a signoff-build-b || status=1; \
-	$(MAKE) -k -j2 signoff-run-a signoff-own-checks || status=1; \
+	$(MAKE) -k -j2 signoff-build-a1 signoff-build-b || status=1; \
+	$(MAKE) -k -j2 signoff-run-a1 signoff-own-checks || status=1; \
 	signoff run $(REVB_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASSED"; else echo "MAKE SIGNOFF FAILED"; fi; \
 	exit $$status
 
-signoff-build-a:
-	$(MAKE) final gds
+signoff-build-a1:
+	$(MAKE) reva1-design
+	$(REVA1_MAKE) final gds
 
 signoff-build-b:
 	$(MAKE) revb-design
 	$(REVB_MAKE) final gds
 
-signoff-run-a:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+signoff-run-a1:
+	signoff run $(REVA1_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-own-checks:
-	$(call run_steps,own checks,"$(MAKE) -k $(OWN_CHECKS)" "$(PYTHON) scripts/check_cells.py $(BUILD)/final.def" \
+	$(call run_steps,own checks,"$(REVA1_MAKE) -k DFT_DIR=build/dft_reva1 $(OWN_CHECKS)" \
+		"$(PYTHON) scripts/check_cells.py $(REVA1_BUILD)/final.def" \
 		"$(REVB_MAKE) -k DFT_DIR=build/dft_revb $(OWN_CHECKS)" "$(PYTHON) scripts/check_cells.py $(REVB_BUILD)/final.def" \
-		"$(MAKE) revb-def-compare" "$(MAKE) revb-def-compare-test" \
-		"$(MAKE) idle-return" "$(MAKE) revb-idle-return" "$(MAKE) revb-idle-return-test" \
+		"$(MAKE) reva1-def-compare" "$(MAKE) revb-def-compare" "$(MAKE) revb-def-compare-test" \
+		"$(REVA1_MAKE) port-tests" "$(REVB_MAKE) port-tests" "$(MAKE) port-tests-fail" \
+		"$(REVA1_MAKE) idle-return" "$(MAKE) revb-idle-return" "$(MAKE) revb-idle-return-test" \
 		"$(MAKE) revb-group-write" "$(MAKE) revb-group-write-test")
 
 clean:
@@ -397,9 +401,10 @@ xprop-sim: $(CELL_MODELS)
 	grep -q "^XPROP RESET PASSED" $(DFT_DIR)/xprop_sim.log
 
 # IDLE RETURN TEST ON THE RTL
-# Token returns after a long idle stretch, on revision A's rtl/ here and on revision B's patched
-# RTL in eco/rev_b/rev_b.mk. The RTL runs through the netlist command, whose four states, seed and
-# four threads suit it too. A run passes only on the test's own last line.
+# Token returns after a long idle stretch, on the RTL of the design (revision A's rtl/, or revision
+# A1's patched copy) here and on revision B's patched RTL in eco/rev_b/rev_b.mk. The RTL runs
+# through the netlist command, whose four states, seed and four threads suit it too. A run passes
+# only on the test's own last line.
 IDLE_RETURN_DIR = build/idle_return
 IDLE_RETURN_LIST = tests/idle_return/files.f
 IDLE_RETURN_TOP = idle_return_tb
@@ -413,10 +418,79 @@ idle_return_run = $(call NETLIST_SIM_RUN,tests/idle_return,$(IDLE_RETURN_LIST),$
 
 .PHONY: idle-return
 
-idle-return:
-	@mkdir -p $(IDLE_RETURN_DIR)/reva
-	$(call idle_return_run,rtl/files.f) 2>&1 | tee $(IDLE_RETURN_DIR)/reva/sim.log
-	tail -n 1 $(IDLE_RETURN_DIR)/reva/sim.log | grep -qx "IDLE RETURN PASSED"
+idle-return: $(RTL_LIST)
+	@mkdir -p $(IDLE_RETURN_DIR)/$(DESIGN)
+	$(call idle_return_run,$(RTL_LIST)) 2>&1 | tee $(IDLE_RETURN_DIR)/$(DESIGN)/sim.log
+	tail -n 1 $(IDLE_RETURN_DIR)/$(DESIGN)/sim.log | grep -qx "IDLE RETURN PASSED"
+
+# PORT TESTS ON THE RTL
+# Six cases at the ports, each at the lowest and the highest SLOTS value, on the RTL of the design.
+# port-tests-fail runs them on revision A's frozen RTL, which has the faults that the cases
+# test: each run must fail, and only on the check of its case.
+PORT_TEST_DIR = build/port_tests
+PORT_TEST_LIST = tests/port_faults/files.f
+PORT_TEST_TOP = port_faults_tb
+PORT_TEST_SLOTS = 8 56
+PORT_TEST_CHECKS = lost_return_under_load:resend resend_fairness:resend path_change_rate:rate \
+	full_queue_unheld:unheld.latency reset_ready:p?ready error_after_reset:'(pipe_error|result)'
+
+# $(1): file list of the RTL, $(2): case, $(3): SLOTS
+port_test_run = $(call NETLIST_SIM_RUN,tests/port_faults,$(PORT_TEST_LIST),$(PORT_TEST_TOP),$(call rtl_sources,$(1)) \
+	$(call sim_parameter,SLOTS,$(3)) +case=$(2))
+
+.PHONY: port-tests port-tests-fail
+
+port-tests: $(RTL_LIST)
+	@mkdir -p $(PORT_TEST_DIR)/$(DESIGN)
+	@failed=0; for pair in $(PORT_TEST_CHECKS); do name=$${pair%%:*}; for slots in $(PORT_TEST_SLOTS); do \
+		log=$(PORT_TEST_DIR)/$(DESIGN)/$$name.$$slots.log; \
+		if $(call port_test_run,$(RTL_LIST),$$name,$$slots) > $$log 2>&1 \
+			&& tail -n 1 $$log | grep -qx "PORT FAULTS $$name PASSED"; then \
+			echo "passed: $$name, SLOTS $$slots"; \
+		else echo "FAILED: $$name, SLOTS $$slots: $$(grep -m 1 '^FAIL' $$log)"; failed=$$((failed + 1)); fi; \
+	done; done; \
+	echo "port tests of $(DESIGN): $$failed failed"; test $$failed -eq 0
+
+port-tests-fail:
+	@mkdir -p $(PORT_TEST_DIR)/frozen_a
+	@wrong=0; for pair in $(PORT_TEST_CHECKS); do name=$${pair%%:*}; check=$${pair#*:}; for slots in $(PORT_TEST_SLOTS); do \
+		log=$(PORT_TEST_DIR)/frozen_a/$$name.$$slots.log; code=0; \
+		$(call port_test_run,rtl/files.f,$$name,$$slots) > $$log 2>&1 || code=$$?; \
+		others=$$(grep '^FAIL' $$log | grep -Ecv "^FAIL $$check:" || true); \
+		if [ $$code -ne 0 ] && tail -n 1 $$log | grep -qx "PORT FAULTS $$name FAILED" \
+			&& grep -Eq "^FAIL $$check:" $$log && [ "$$others" = 0 ]; then \
+			echo "fails on its check: $$name, SLOTS $$slots: $$(grep -E -m 1 "^FAIL $$check:" $$log | cut -c 1-150)"; \
+		else echo "WRONG: $$name, SLOTS $$slots: exit $$code, $$others other failed checks"; wrong=$$((wrong + 1)); fi; \
+	done; done; \
+	echo "port tests on revision A's frozen RTL: $$wrong not failing on their own check"; test $$wrong -eq 0
+
+# PATCHED REVISIONS
+# A revision's sources are a copy of rtl/ and tb/ with its patches applied in order, made again
+# when rtl/, tb/ or a patch changes. Its file list names the copy's files from the repository
+# root, as synthesis and the design file read them. $(1): folder of the copy, $(2): patches
+define patched_sources
+rm -rf $(1)
+mkdir -p $(1)
+cp -r rtl tb $(1)/
+for patch in $(2); do \
+	echo "patch $$patch"; \
+	patch -d $(1) -p1 --batch --no-backup-if-mismatch < $$patch; \
+done
+sed -E -e '/^[[:space:]]*(\/\/|#|$$)/b' -e 's:^([[:space:]]*)(\+incdir\+)?:\1\2$(1)/:' $(1)/rtl/files.f > $(1)/rtl.f
+endef
+
+# Both patched revisions are laid out on revision A's floorplan less its standard cells and inner
+# nets, written as DEF by the script of revision B. $(1): design, $(2): its build folder
+REVA_BUILD = build/planet_p2p
+
+define start_def_run
+@mkdir -p $(2)/logs
+DESIGN=$(1) BUILD=$(2) START_ODB=$(REVA_BUILD)/2_floorplan.odb START_DEF=$@ \
+	$(PNR_RUN) $(PNR_LOG) $(2)/logs/start_def.log eco/rev_b/start_def.tcl
+endef
+
+# REVISION A1, THE MEND OF REVISION A
+include eco/rev_a1/rev_a1.mk
 
 # REVISION B
 include eco/rev_b/rev_b.mk

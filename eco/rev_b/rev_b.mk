@@ -1,14 +1,13 @@
 REVB_DESIGN = planet_p2p_revb
 REVB_BUILD = build/$(REVB_DESIGN)
 REVB_SOURCES = $(REVB_BUILD)/src
-REVB_PATCHES = $(sort $(wildcard eco/rev_b/*.patch))
+REVB_PATCHES = $(REVA1_PATCH) $(sort $(wildcard eco/rev_b/*.patch))
 REVB_RTL_LIST = $(REVB_SOURCES)/rtl.f
 REVB_DESIGN_FILE = $(REVB_BUILD)/design.json
 REVB_START_DEF = $(REVB_BUILD)/start/floorplan_a.def
 REVB_COMPARE = $(REVB_BUILD)/reports/def_compare
 REVB_MAKE = $(MAKE) DESIGN=$(REVB_DESIGN) BUILD=$(REVB_BUILD)
 REVB_SIGNOFF = signoff/$(REVB_DESIGN).toml
-REVA_BUILD = build/planet_p2p
 COMPARE_DEF = $(PYTHON) eco/rev_b/compare_def.py
 
 .PHONY: ci-revision-b revb revb-sources revb-start revb-design revb-def-compare revb-def-compare-test revb-frozen revb-early \
@@ -33,23 +32,14 @@ $(STAMPS)/floorplan.sha256: $(REVB_START_DEF)
 endif
 
 # PATCHED SOURCES
-# The copy is made again when rtl/, tb/ or a patch changes. Its file list names the copy's
-# files from the repository root, as synthesis and the design file read them.
+# Revision A's mend comes first, then the final drop
 revb-sources: $(REVB_RTL_LIST)
 
 $(REVB_BUILD)/stamps/sources.sha256: FORCE
 	$(call stamp,sources,patch --version | sed -n 1p,$(sort $(shell find rtl tb -type f)) $(REVB_PATCHES))
 
 $(REVB_RTL_LIST): $(REVB_BUILD)/stamps/sources.sha256
-	rm -rf $(REVB_SOURCES)
-	mkdir -p $(REVB_SOURCES)
-	cp -r rtl tb $(REVB_SOURCES)/
-	for patch in $(REVB_PATCHES); do \
-		echo "patch $$patch"; \
-		patch -d $(REVB_SOURCES) -p1 --batch --no-backup-if-mismatch < $$patch; \
-	done
-	sed -E -e '/^[[:space:]]*(\/\/|#|$$)/b' -e 's:^([[:space:]]*)(\+incdir\+)?:\1\2$(REVB_SOURCES)/:' \
-		$(REVB_SOURCES)/rtl/files.f > $@
+	$(call patched_sources,$(REVB_SOURCES),$(REVB_PATCHES))
 
 revb-design: $(REVB_DESIGN_FILE)
 
@@ -65,9 +55,7 @@ $(REVB_BUILD)/stamps/start.sha256: FORCE
 		eco/rev_b/settings.tcl flow/settings.tcl)
 
 $(REVB_START_DEF): $(REVB_BUILD)/stamps/start.sha256
-	@mkdir -p $(REVB_BUILD)/logs
-	DESIGN=$(REVB_DESIGN) BUILD=$(REVB_BUILD) START_ODB=$(REVA_BUILD)/2_floorplan.odb START_DEF=$@ \
-		$(PNR_RUN) $(PNR_LOG) $(REVB_BUILD)/logs/start_def.log eco/rev_b/start_def.tcl
+	$(call start_def_run,$(REVB_DESIGN),$(REVB_BUILD))
 
 # WHOLE FLOW
 # Revision B is a late RTL change of the same top, laid out on revision A's floorplan. The patches
@@ -198,8 +186,8 @@ revb-early: $(REVB_DESIGN_FILE)
 # CONTINUOUS INTEGRATION
 # Revision B's part of make ci: bench, coverage and mutants on the patched sources, the flow
 # through the routed ECO with its gate, the DEF comparison and its failing test, the frozen
-# floorplan, the clock figures, the early sign-off of the placed design, the cell counts and the
-# equivalence of the routed netlist with the patched RTL.
+# floorplan, the clock figures, the early sign-off of the placed design, the cell counts, the
+# equivalence of the routed netlist with the patched RTL, and the tests of our own on its RTL.
 ci-revision-b: $(REVB_DESIGN_FILE)
 	$(call run_steps,revision B,"$(REVB_MAKE) bench" "$(REVB_MAKE) mutants" "$(REVB_MAKE) final check" \
 		"$(MAKE) revb-def-compare" "$(MAKE) revb-def-compare-test" "$(MAKE) revb-frozen" \
@@ -207,4 +195,4 @@ ci-revision-b: $(REVB_DESIGN_FILE)
 		"$(PYTHON) scripts/check_cells.py $(REVB_BUILD)/synth/$(TOP).v --max-cells 110000" \
 		"$(PYTHON) scripts/check_cells.py $(REVB_BUILD)/final.def" "$(REVB_MAKE) equiv-final" \
 		"$(MAKE) revb-idle-return" "$(MAKE) revb-idle-return-test" \
-		"$(MAKE) revb-group-write" "$(MAKE) revb-group-write-test")
+		"$(MAKE) revb-group-write" "$(MAKE) revb-group-write-test" "$(REVB_MAKE) port-tests")

@@ -137,10 +137,10 @@ index 90980ec..c82c675 100644
      endcase
    end
 diff --git a/rtl/p2p_egress.sv b/rtl/p2p_egress.sv
-index 2f4fb50..0832696 100644
+index e078fd9..f1c7bce 100644
 --- a/rtl/p2p_egress.sv
 +++ b/rtl/p2p_egress.sv
-@@ -43,6 +43,7 @@ module p2p_egress
+@@ -44,6 +44,7 @@ module p2p_egress
    // COUNTS
    output logic                count_host,
    output logic                count_peer,
@@ -148,7 +148,7 @@ index 2f4fb50..0832696 100644
    output logic                count_token,
    output logic                count_resend
  );
-@@ -109,6 +110,7 @@ module p2p_egress
+@@ -111,6 +112,7 @@ module p2p_egress
    assign push_path = release_valid ? release_path : s4_word[TAG_PATH_LSB +: PATH_W];
    assign count_host = push_desc && push_path == PATH_HOST;
    assign count_peer = push_desc && push_path != PATH_HOST;
@@ -307,10 +307,10 @@ index 0000000..2d8ad21
 +
 +endmodule
 diff --git a/rtl/p2p_pipe.sv b/rtl/p2p_pipe.sv
-index 474dca1..d9f0ebc 100644
+index 61ab38f..230aa60 100644
 --- a/rtl/p2p_pipe.sv
 +++ b/rtl/p2p_pipe.sv
-@@ -67,10 +67,17 @@ module p2p_pipe
+@@ -68,10 +68,17 @@ module p2p_pipe
    logic [15:0]  tick_period;
    logic [127:0] route_read_data;
    logic [63:0]  map_read_data;
@@ -329,7 +329,7 @@ index 474dca1..d9f0ebc 100644
      .cfg_valid       (cfg_valid),
      .cfg_write       (cfg_write),
      .cfg_target      (cfg_target),
-@@ -91,6 +98,10 @@ module p2p_pipe
+@@ -92,6 +99,10 @@ module p2p_pipe
      .command_data    (command_data),
      .counter_clear   (counter_clear),
      .counter_value   (counter_value),
@@ -340,7 +340,7 @@ index 474dca1..d9f0ebc 100644
      .shortcut_enable (shortcut_enable),
      .timeout_enable  (timeout_enable),
      .tick_period     (tick_period)
-@@ -135,6 +146,25 @@ module p2p_pipe
+@@ -140,6 +151,25 @@ module p2p_pipe
      .head_slot         (head_slot)
    );
  
@@ -366,7 +366,7 @@ index 474dca1..d9f0ebc 100644
    // S1 TO S3 LOOKUP
    logic                route_enable;
    logic [7:0]          route_address;
-@@ -166,6 +196,7 @@ module p2p_pipe
+@@ -171,6 +201,7 @@ module p2p_pipe
      .head_entry_select (head_entry_select),
      .head_slotted      (head_slotted),
      .head_slot         (head_slot),
@@ -374,7 +374,7 @@ index 474dca1..d9f0ebc 100644
      .shortcut_enable   (shortcut_enable),
      .route_request     (route_request),
      .map_request       (map_request),
-@@ -199,6 +230,7 @@ module p2p_pipe
+@@ -204,6 +235,7 @@ module p2p_pipe
  
    p2p_ram_map u_map_ram (
      .clk        (clk),
@@ -382,7 +382,7 @@ index 474dca1..d9f0ebc 100644
      .enable     (map_enable),
      .write      (map_access && command_write),
      .address    (map_address),
-@@ -319,6 +351,7 @@ module p2p_pipe
+@@ -324,6 +356,7 @@ module p2p_pipe
    );
  
    // HOLD QUEUE
@@ -390,7 +390,7 @@ index 474dca1..d9f0ebc 100644
    logic                 read_enable;
    logic [HOLD_W-1:0]    read_address;
    logic [EGRESS_W-1:0]  hold_data;
-@@ -359,6 +392,8 @@ module p2p_pipe
+@@ -364,6 +397,8 @@ module p2p_pipe
    for (genvar slice = 0; slice < 3; slice++) begin : g_hold_ram
      p2p_ram_hold u_hold_ram (
        .clk           (clk),
@@ -399,7 +399,7 @@ index 474dca1..d9f0ebc 100644
        .read_enable   (read_enable),
        .read_address  (read_address),
        .read_data     (hold_data[64 * slice +: 64]),
-@@ -405,6 +440,7 @@ module p2p_pipe
+@@ -411,6 +446,7 @@ module p2p_pipe
      .engine_mark        (engine_mark),
      .commit_entry       (commit_entry),
      .commit_linked      (commit_linked),
@@ -407,15 +407,15 @@ index 474dca1..d9f0ebc 100644
      .read_enable        (read_enable),
      .read_address       (read_address),
      .release_valid      (release_valid),
-@@ -468,6 +504,7 @@ module p2p_pipe
-   // A resend waits while returns are on the links, since one of them may cancel it.
+@@ -476,6 +512,7 @@ module p2p_pipe
+   // unexpected.
    logic count_host;
    logic count_peer;
 +  logic count_refused;
    logic count_token;
    logic count_resend;
  
-@@ -505,6 +542,7 @@ module p2p_pipe
+@@ -514,6 +551,7 @@ module p2p_pipe
      .resend_push       (resend_push),
      .count_host        (count_host),
      .count_peer        (count_peer),
@@ -423,7 +423,7 @@ index 474dca1..d9f0ebc 100644
      .count_token       (count_token),
      .count_resend      (count_resend)
    );
-@@ -513,6 +551,7 @@ module p2p_pipe
+@@ -522,6 +560,7 @@ module p2p_pipe
    p2p_counters u_counters (
      .clk              (clk),
      .reset            (reset),
@@ -431,7 +431,7 @@ index 474dca1..d9f0ebc 100644
      .count_host       (count_host),
      .count_peer       (count_peer),
      .count_token      (count_token),
-@@ -521,6 +560,7 @@ module p2p_pipe
+@@ -530,6 +569,7 @@ module p2p_pipe
      .count_unexpected (unexpected),
      .count_parity     (parity_error),
      .count_held       (append),
@@ -440,7 +440,7 @@ index 474dca1..d9f0ebc 100644
      .clear            (counter_clear),
      .index            (command_index),
 diff --git a/rtl/p2p_pipe_config.sv b/rtl/p2p_pipe_config.sv
-index 0896003..c99d1f3 100644
+index b0e244e..090b9f8 100644
 --- a/rtl/p2p_pipe_config.sv
 +++ b/rtl/p2p_pipe_config.sv
 @@ -1,9 +1,12 @@
@@ -517,34 +517,10 @@ index 0896003..c99d1f3 100644
        else begin
          read_value = {96'd0, counter_value};
        end
-@@ -101,15 +125,11 @@ module p2p_pipe_config
-       command_valid <= 1'b0;
-       access_done <= 1'b0;
-       cfg_done_toggle <= 1'b0;
--      cfg_error <= 1'b0;
--      cfg_result <= '0;
-     end
-     else if (cfg_cancel) begin
-       command_valid <= 1'b0;
-       access_done <= 1'b0;
-       cfg_done_toggle <= cfg_done_toggle ^ command_valid;
--      cfg_error <= 1'b0;
--      cfg_result <= '0;
-     end
-     else begin
-       if (cfg_valid) begin
-@@ -126,14 +146,33 @@ module p2p_pipe_config
-       end
-       if (finish) begin
-         cfg_done_toggle <= !cfg_done_toggle;
--        cfg_error <= command_error;
--        cfg_result <= read_value;
-       end
+@@ -124,10 +148,21 @@ module p2p_pipe_config
      end
    end
  
--  // CONTROL REGISTER
--  always_ff @(posedge clk) begin
 +  // RESULT AND CONTROL REGISTERS
 +  // Both load only at a reset, a cancel or the end of a command, so they share one clock gate
 +  logic result_clock;
@@ -556,17 +532,20 @@ index 0896003..c99d1f3 100644
 +    .gated_clk   (result_clock)
 +  );
 +
+   // The result and error change only when a command ends, with the toggle that tells the APB
+   // side, or at a cancel. The core reset leaves them, because the APB side may take them in
+   // the pclk cycles before it sees that reset.
+-  always_ff @(posedge clk) begin
 +  always_ff @(posedge result_clock) begin
-+    if (reset || cfg_cancel) begin
-+      cfg_error <= 1'b0;
-+      cfg_result <= '0;
-+    end
-+    else if (finish) begin
-+      cfg_error <= command_error;
-+      cfg_result <= read_value;
-+    end
-+  end
-+
+     if (cfg_cancel) begin
+       cfg_error <= 1'b0;
+       cfg_result <= '0;
+@@ -138,8 +173,7 @@ module p2p_pipe_config
+     end
+   end
+ 
+-  // CONTROL REGISTER
+-  always_ff @(posedge clk) begin
 +  always_ff @(posedge result_clock) begin
      if (reset) begin
        shortcut_enable <= 1'b0;
@@ -670,10 +649,10 @@ index afca4d2..e63eb52 100644
      .we_in   (write),
      .addr_in (address),
 diff --git a/rtl/p2p_release.sv b/rtl/p2p_release.sv
-index 97a7318..1ebe1c2 100644
+index 84de480..7a8840b 100644
 --- a/rtl/p2p_release.sv
 +++ b/rtl/p2p_release.sv
-@@ -35,6 +35,7 @@ module p2p_release
+@@ -36,6 +36,7 @@ module p2p_release
    input  logic                                commit_linked,
  
    // HOLD MEMORY READ
@@ -681,7 +660,7 @@ index 97a7318..1ebe1c2 100644
    output logic                                read_enable,
    output logic                   [HOLD_W-1:0] read_address,
  
-@@ -312,6 +313,7 @@ module p2p_release
+@@ -313,6 +314,7 @@ module p2p_release
    // HOLD MEMORY READ
    // The address ignores the stall terms, because it is not used without a read.
    assign read_enable = first_read || drain_read;
@@ -689,7 +668,7 @@ index 97a7318..1ebe1c2 100644
    assign read_address = next_valid ? next_head : |match ? new_head : candidate_entry;
    assign release_stall_next = first_read;
  
-@@ -353,6 +355,8 @@ module p2p_release
+@@ -354,6 +356,8 @@ module p2p_release
    // ASSERTIONS
    always_ff @(posedge clk) begin
      if (!reset) begin

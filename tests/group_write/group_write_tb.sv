@@ -1,41 +1,21 @@
 // Every group written to every slot of every pipe must read back and steer the permission matrix at egress.
 `timescale 1ns/1ps
 
-module group_write_tb #(
+module group_write_tb
+  import p2p_test_pkg::*;
+#(
   parameter int SLOTS = 8
 );
 
-  localparam real CLK_PERIOD = 0.714;
-  localparam real PCLK_PERIOD = 10.0;
-  localparam int PIPES = 8;
   localparam int GROUPS = 8;
-  localparam int HOLD_ENTRIES = 64;
   localparam int ROUNDS = 2;                    // a value for each slot, then its complement
   localparam int EXPECTED_WORDS = PIPES * ROUNDS * SLOTS * 2;
 
-  // Reset lengths past both minimums
-  localparam int RESET_CLK_EDGES = 160;
-  localparam int RESET_PCLK_EDGES = 8;
-
   localparam int SETTLE_CYCLES = 200;
-  localparam int APB_TIMEOUT = 100;
-  localparam int STATUS_POLLS = 100;
   localparam int REPORT_LIMIT = 12;             // failures printed for each check name
-
-  // APB MAP
-  localparam logic [15:0] ID_ADDRESS = 16'h0000;
-  localparam logic [15:0] PARAMS_ADDRESS = 16'h0004;
-  localparam logic [15:0] STATUS_ADDRESS = 16'h0008;
-  localparam logic [15:0] DATA_ADDRESS = 16'h0010;
-  localparam logic [15:0] COMMAND_ADDRESS = 16'h0020;
-  localparam logic [15:0] RESULT_ADDRESS = 16'h0100;
 
   localparam logic [31:0] REVISION_B_ID = 32'h5032_500B;
 
-  localparam int TARGET_ROUTE = 0;
-  localparam int TARGET_MAP = 1;
-  localparam int TARGET_CONTROL = 2;
-  localparam int TARGET_COUNTER = 3;
   localparam int TARGET_GROUP = 4;
   localparam int TARGET_PERMISSION = 5;
 
@@ -47,8 +27,6 @@ module group_write_tb #(
 
   // REASON CODES
   localparam logic [3:0] HOST_REFUSED = 4'd6;
-  localparam logic [3:0] PEER_ROUTE = 4'd7;
-  localparam logic [3:0] PEER_MAP = 4'd8;
 
   // TABLE PLACES
   // Route words 0x20 to 0x27 hold a peer leaf of destination group index - 0x20 in both halves,

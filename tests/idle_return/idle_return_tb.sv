@@ -1,51 +1,23 @@
 // Token returns after a long idle stretch must release exactly the held descriptors, fresh and in order.
 `timescale 1ns/1ps
 
-module idle_return_tb #(
+module idle_return_tb
+  import p2p_test_pkg::*;
+#(
   parameter int IDLE_CYCLES = 3000
 );
 
-  localparam real CLK_PERIOD = 0.714;
-  localparam real PCLK_PERIOD = 10.0;
-  localparam int PIPES = 8;
-  localparam int LINKS = 4;
   localparam int SLOTS = 8;
   localparam int QUEUES = SLOTS + 1;        // one a slot, the last for unslotted sources
-  localparam int HOLD_ENTRIES = 64;
 
-  // Reset lengths, above both minimums
-  localparam int RESET_CLK_EDGES = 160;
-  localparam int RESET_PCLK_EDGES = 8;
-
-  // Latency bounds from Planet-P2P interface, Latency and throughput
-  localparam int UNHELD_BOUND = 8;
-  localparam int FIRST_BOUND = 5;
-  localparam int FIRST_ALONE_BOUND = 4;
+  // Interface bound of a first held descriptor alone in its pipe
+  localparam int FIRST_ALONE_LIMIT = 4;
 
   // The documents bound neither a flush token, nor the rest of a drain, nor a word that met low
   // egress ready in the eight cycles before it, so those get this limit of the test's own.
   localparam int SETTLE_CYCLES = 64;
   localparam int TRAIL_CYCLES = 200;
-  localparam int APB_TIMEOUT = 100;
-  localparam int STATUS_POLLS = 100;
 
-  // APB MAP
-  localparam logic [15:0] ID_ADDRESS = 16'h0000;
-  localparam logic [15:0] PARAMS_ADDRESS = 16'h0004;
-  localparam logic [15:0] STATUS_ADDRESS = 16'h0008;
-  localparam logic [15:0] DATA_ADDRESS = 16'h0010;
-  localparam logic [15:0] COMMAND_ADDRESS = 16'h0020;
-  localparam logic [15:0] RESULT_ADDRESS = 16'h0100;
-
-  localparam int TARGET_ROUTE = 0;
-  localparam int TARGET_MAP = 1;
-  localparam int TARGET_CONTROL = 2;
-  localparam int TARGET_COUNTER = 3;
-
-  localparam int COUNTER_TOKENS = 2;
-  localparam int COUNTER_RETURNS = 3;
-  localparam int COUNTER_RESENDS = 4;
-  localparam int COUNTER_UNEXPECTED = 5;
   localparam int COUNTER_HELD = 7;
 
   // Shortcut on, time-out off, so that no token is sent again however long the idle stretch
@@ -54,10 +26,6 @@ module idle_return_tb #(
   // REASON CODES
   localparam logic [3:0] HOST_TYPE = 4'd0;
   localparam logic [3:0] HOST_ADDRESS = 4'd1;
-  localparam logic [3:0] PEER_ROUTE = 4'd7;
-  localparam logic [3:0] PEER_MAP = 4'd8;
-
-  localparam logic [3:0] HOST_PATH = 4'b0000;
 
   // TABLE PLACES
   // Route word 0 decides 3 DW requests below 1 GB and completions of bus 0. Route word 1
@@ -469,12 +437,12 @@ module idle_return_tb #(
     case (head.release_kind)
       UNHELD: begin
         reference_edge = head.sampled_edge;
-        bound = UNHELD_BOUND;
+        bound = UNHELD_LIMIT;
         bound_name = "unheld descriptor";
       end
       FIRST: begin
         reference_edge = head.released_by.sampled_edge;
-        bound = head.released_by.alone ? FIRST_ALONE_BOUND : FIRST_BOUND;
+        bound = head.released_by.alone ? FIRST_ALONE_LIMIT : FIRST_HELD_LIMIT;
         bound_name = head.released_by.alone ? "first held descriptor, nothing competing" : "first held descriptor";
       end
       DRAIN: begin
