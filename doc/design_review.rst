@@ -284,6 +284,112 @@ cases held as planned.
        map is gated, the route table is not (case 1).
      - Sign-off's ``power`` on the recovered layout, against rb2's windowed figure.
 
+Review of the port mends
+------------------------
+
+Six faults at the ports, found by simulation after release 1.0, were mended in revision A1 and
+revision B: a lost return never recovered under load, a due resend passed over for ever, a rate
+of k / (k + 2) on path changes, an unheld descriptor waiting behind a full hold queue, ready
+still high at the first edge of a reset, and a lost error bit when ``rst_n`` follows a command.
+The changed plan and specification were reviewed by a reviewer who had no part in them and had
+the requirements, the plan and the specification alone. Cases are numbered by edges, with a
+descriptor sampled at edge a and a return at edge r.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two returns with held entries at r and a resend picked at r+2: if the pick took the
+       shared slot-state read from first-entry releases, the second first entry would leave at
+       r+6, over the 5-cycle bound.
+     - Serious as read
+     - None needed in the design: the pick shares its read only with the drain engine, which
+       needs it for the flush at the end of a drain, and first entries read the slot heads. The
+       plan now says so.
+     - Bench ``returns``, ``workload`` (release bound asserted); port test
+       ``lost_return_under_load``.
+   * - 2
+     - One source changes path every k writes and sends again before its return: every later
+       write is held, so the rate is at most k / (k + 5), not k / (k + 1).
+     - Serious as read
+     - The specification states k / (k + 1) for traffic whose returns are accepted before the
+       slot's next descriptor is decided, and says that held descriptors take a second egress
+       cycle. The protocol sets this limit.
+     - Port test ``path_change_rate`` (slots in turn, returns one cycle after each token).
+   * - 3
+     - A read command that finishes within four ``clk`` edges of the pipe's reset: its done
+       toggle can flip and be cleared before ``pclk`` samples it, so the APB side ends it with
+       its error bit set while RESULT, now kept through ``rst_n``, holds the read data.
+     - Serious
+     - The APB side marks a command that the core reset ends, and RESULT of that pipe reads
+       zero until its next command.
+     - Port test ``error_after_reset``, second sweep (a control read cut by ``rst_n`` at each
+       delay: error and zero, or no error and the data).
+   * - 4
+     - A descriptor appended at the edge of its slot's return match leaves the slot with more
+       than one entry, and the rule for lowering ready was stated at the return.
+     - Minor
+     - Ready falls when the slot has more entries at the first entry's release, counting one
+       appended at that edge, which is how the drain is started.
+     - Bench ``ordering``, ``returns``.
+   * - 5
+     - "A resend never delays an accepted descriptor" is false for the rest of a drain, which
+       waits while a resend is staged, and under back-pressure.
+     - Minor
+     - Restated: a resend never stalls the pipe, so with egress ready high it delays no unheld
+       descriptor and no first entry. The rest of a drain waits for it.
+     - Port test ``resend_fairness``.
+   * - 6
+     - The cancel rule for a resend was stated on internal edges, and a pick staged from a read
+       made before the match might leave after its return.
+     - Minor
+     - Stated at the ports: with the return sampled at r, a resend is sent only if egress valid
+       first shows it at r+3 or earlier. A pick is staged only while its slot is still due, and
+       a return clears the staged resend.
+     - Bench ``ordering`` (checks that no resend is first shown more than four edges after
+       its return).
+   * - 7
+     - A table command during a long egress stall: the plan waits for the bubble after the
+       stall, the specification makes the access at once with one stall cycle.
+     - Minor
+     - Not changed by the mends. Left open for the next correction of the documents.
+     - None yet.
+   * - 8
+     - The reset exits: ``apb_pready`` is first sampled high at the fourth ``pclk`` edge that
+       samples ``presetn`` high, later than the stated 3 cycles, and ``pipe_busy`` clears later
+       still.
+     - Minor
+     - The specification gives the exit edges: ``apb_pready`` and ``pipe_busy`` from the fourth
+       ``pclk`` edge, ``ingressN_ready`` from the sixth ``clk`` edge that samples the reset
+       high.
+     - Port test ``reset_ready`` (entry edges and the APB exit).
+   * - 9
+     - The plan's flip-flop estimates and area figures describe revision A as released, with two
+       ingress skid entries.
+     - Minor
+     - The plan marks the figures as those of revision A as released.
+     - Cell counts of revisions A1 and B in the README.
+   * - 10
+     - Revision B's section still named a full hold queue among the holds of S0 to S3, egress
+       valid falling at a reset was not an exception to "valid stays high", and a
+       ``tick_period`` below the return time resends every token.
+     - Minor
+     - All three stated in the specification.
+     - Review only.
+
+The reviewer also worked these cases through and found them to hold: hold-queue admission
+(at most five accepted descriptors ahead of S4, a peak of 62 entries from 56 occupied), the
+one-entry ingress skid (an n-cycle stall costs n ingress cycles, no word lost or repeated), path
+changes of different sources at 1/2, 2/3 and 4/5 with unheld latency at most 8, two returns in
+one cycle (first entries at r+4 and r+5), the time-out bound at ``SLOTS = 56`` with all slots
+due (last resend at T+119 against T+124), and both resets' entry edges.
+
 Open points of the interface seen by the new tests
 --------------------------------------------------
 

@@ -4,6 +4,19 @@ Integration notes
 These notes are for the chip team that places Planet-P2P next to the packet-buffer controller,
 the token neighbour and the switch core.
 
+Revisions
+---------
+
+Revision A (``planet_p2p``, layout rc4) and revision B of release 1.0 (layout rb2) have six
+faults at their ports: a lost token return is never recovered while the pipe's egress is busy,
+a due resend can be passed over for ever, traffic that changes path runs below the stated rate,
+an unheld descriptor can wait behind a full hold queue, the ready ports are still high at the
+first edge of a reset, and a command that ends in error can read as successful after ``rst_n``.
+Revision A1 (``planet_p2p_reva1``) is revision A with these faults mended, laid out again on
+revision A's floorplan, and replaces it at the chip. Revision B carries the same mend. All
+revisions have the same ports, pins, outline, macros and power grid, checked by DEF
+comparison. Figures below name the layout that they come from.
+
 Resets
 ------
 
@@ -14,13 +27,19 @@ Resets
   disturb traffic.
 - Minimum lengths: ``rst_n`` for 128 ``clk`` cycles and 6 ``pclk`` cycles, ``presetn`` for
   4 ``pclk`` cycles and 16 ``clk`` cycles, whichever is longer in each case.
+- The ports close before the logic behind them: counting the first edge that samples the reset
+  low as the first, ``ingressN_ready`` and ``egressN_valid`` are low from the fifth ``clk``
+  edge and ``apb_pready`` from the third ``pclk`` edge. Transfers at earlier edges complete.
 
 Token returns
 -------------
 
 - Bits 23:0 of a flush token are returned unchanged on any of the four return links.
 - A return must arrive, or be lost, before its slot starts 256 further flushes. Lost returns
-  are recovered by the time-out, which sends the token again with the same generation.
+  are recovered by the time-out, which sends the token again with the same generation, three to
+  four tick periods after the token left and within 2 x ``SLOTS`` + 12 cycles of being found,
+  under any traffic while egress ready stays high. While a resend is due, the pipe lowers its
+  ingress ready.
 - The release bound of 5 cycles and the unheld bound of 8 cycles hold when a pipe receives at
   most two returns that find held descriptors within any 8 cycles. Each further return in that
   window can add one cycle to both.
@@ -39,7 +58,9 @@ Throughput
 ----------
 
 Each pipe takes one descriptor per cycle, 11.2 G descriptors per second for the block, while
-no path changes. Each flush token takes one egress cycle.
+no path changes. Each flush token takes one egress cycle, and a held descriptor a second one
+when it is released. A full hold queue lowers the pipe's ingress ready and never delays a
+descriptor that the pipe has already taken.
 
 Configuration
 -------------

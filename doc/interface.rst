@@ -93,7 +93,8 @@ egressN_desc           out        192    The word. Driven from a register.
 =====================  =========  =====  ===============================================================
 
 A word is transferred at a rising edge at which both ``egressN_valid`` and ``egressN_ready`` are
-high. While valid is high and ready is low, the word and valid stay unchanged. ``egressN_ready``
+high. While valid is high and ready is low, the word and valid stay unchanged, except that
+valid falls when the pipe goes into reset (see `Resets`_). ``egressN_ready``
 may be low for any number of cycles. The pipe then stops taking new descriptors once its
 internal buffers are full, but token returns are still taken and applied.
 
@@ -250,8 +251,8 @@ A group or permission command is made as soon as it reaches its pipe. It does no
 ``ingressN_ready`` and does not wait for an empty slot, unlike a table command. Each descriptor
 is checked once, against the group and the matrix as they are at the edge at which it reads the
 route table. That is the edge after its sampling edge, delayed by every cycle in which its
-pipe's stages S0 to S3 are held (egress back-pressure, a full hold queue, the first entry of a
-release, a table access). So in each pipe:
+pipe's stages S0 to S3 are held (egress back-pressure, the first entry of a release, a table
+access). So in each pipe:
 
 - Descriptors are checked in the order of acceptance, and a change takes effect at one point in
   that order. Every descriptor accepted after one that was checked with the new value is checked
@@ -322,12 +323,25 @@ Token time-out
 
 Each pipe has a tick, one pulse every ``tick_period`` + 1 cycles. A slot with a token
 outstanding counts ticks in a 2-bit age that restarts at zero when the token is sent. A tick
-that finds the age at 3 sends the token again with the same generation and kind ``10``, and
-restarts the age. A resend uses an egress cycle in which the pipe has nothing else to send, and
-is counted. A return of the old token and a return of the resent one are therefore alike. The
-first to arrive releases the slot, and the other is dropped as unexpected. A resent token that
-has entered the egress stage before its slot's return is accepted still leaves, however long
-back-pressure holds it, and its return is then dropped as unexpected.
+that finds the age at 3 makes the slot due, so a lost return is found three to four tick
+periods after its token left. A due slot's token is sent again with the same generation and
+kind ``10``, the resend is counted, and the age restarts. Due slots are served in turn, starting
+after the slot served last.
+
+While any slot is due, the pipe lowers ``ingressN_ready``, and a resend takes the first cycle
+in which the pipe pushes nothing else and the egress output register is empty. A slot is
+resent within 2 × ``SLOTS`` + 12 cycles of the tick that makes it due, plus two cycles for each
+held descriptor released in that time, while ``egressN_ready`` stays high. A resend never
+stalls the pipe, so while ``egressN_ready`` stays high it delays neither an unheld descriptor
+nor the first held descriptor of a return. The rest of a drain waits while a resend is ready to
+go. With ``tick_period`` shorter than the time that returns take, tokens are resent before
+their returns arrive and ``ingressN_ready`` falls at every round of resends.
+
+A return of the old token and a return of the resent one are alike. The first to arrive
+releases the slot, and the other is dropped as unexpected. Seen at the ports, with the slot's
+return sampled at edge r, a resend is sent only if ``egressN_valid`` first shows it at edge
+r + 3 or earlier. Once shown, it leaves however long back-pressure holds it, and its return is
+then dropped as unexpected.
 
 The generation advances only for a new flush and wraps after 256 flushes of a slot. A return
 must reach the block, or be lost, before its slot has started 256 further flushes.
@@ -335,11 +349,11 @@ must reach the block, or be lost, before its slot has started 256 further flushe
 Hold queue
 ----------
 
-Each pipe has 64 hold-queue entries, shared by all its slots. When fewer than two entries are
-free after a cycle's appends and releases, the pipe takes no descriptor into its decision stage
-in the next cycle, so at most 63 descriptors are held at once.
-Descriptors ahead of that stage, token returns, releases and the egress keep moving, so the
-queue never overflows and the tokens whose returns free it always leave.
+Each pipe has 64 hold-queue entries, shared by all its slots. The pipe lowers
+``ingressN_ready`` while fewer than 8 entries are free, which leaves an entry for every
+descriptor already accepted. A full queue therefore stops only new descriptors at the port.
+Accepted descriptors, token returns, releases and the egress keep moving, so the queue never
+overflows and the tokens whose returns free it always leave.
 
 Latency and throughput
 ----------------------
@@ -357,13 +371,17 @@ descriptors within any 8 consecutive cycles. Each further such return in that wi
 one cycle to both figures. A return releases its first descriptor ahead of traffic in the pipe
 and ahead of an older drain. First descriptors of returns in the same cycle leave in slot
 order, and drains go one slot at a time, lowest slot first. The rest of a drain uses egress
-cycles that traffic leaves free, because the pipe lowers ``ingressN_ready`` from the cycle after
-it takes a return with held descriptors until the drain ends. When two links return the same
-slot in one cycle, the lower-numbered link is taken and the others count as unexpected.
+cycles that traffic leaves free, because the pipe lowers ``ingressN_ready`` from the release of
+the first held descriptor of a slot that has more, counting one appended at that edge, until
+the drain ends. When two links return
+the same slot in one cycle, the lower-numbered link is taken and the others count as
+unexpected.
 
 At full rate each pipe accepts one descriptor per cycle, 11.2 G descriptors per second for the
-block, when no path change occurs. Each flush token takes one egress cycle, so traffic that
-changes path once every k descriptors of a pipe runs at k / (k + 1) of that rate.
+block, when no path change occurs and no slot is due. Each flush token takes one egress cycle,
+so traffic that changes path once every k descriptors of a pipe runs at k / (k + 1) of that
+rate, as long as each flush token's return is accepted before the next descriptor of its slot
+is decided. Descriptors held behind a token take a second egress cycle when they are released.
 
 A table command lowers ``ingressN_ready`` of its pipe until the pipe has made the access,
 either in the empty cycle behind the last accepted descriptor or, while the pipe is stalled,
@@ -510,8 +528,8 @@ While either reset is seen in a domain, that domain's half of the command handsh
 ==========  =================================  ==============================================
 Reset       Minimum length                     Effect
 ==========  =================================  ==============================================
-rst_n       128 ``clk`` cycles and 6 ``pclk``  Core: tables and their contents are kept, but
-            cycles, whichever is longer         every other core register is cleared. Pipes,
+rst_n       128 ``clk`` cycles and 6 ``pclk``  Core: tables, their contents and RESULT are kept,
+            cycles, whichever is longer         but every other core register is cleared. Pipes,
                                                 held descriptors, slot state (generations to
                                                 zero), counters, control, and in revision B
                                                 groups and matrix (to reset values) are lost. APB: a running command ends with its
@@ -520,7 +538,7 @@ rst_n       128 ``clk`` cycles and 6 ``pclk``  Core: tables and their contents a
                                                 out of reset.
 presetn     4 ``pclk`` cycles and 16 ``clk``   APB registers are cleared. Core: commands that
             cycles, whichever is longer        wait in any pipe are cancelled, even in a
-                                               stalled pipe, and their results cleared. Traffic,
+                                               stalled pipe, and RESULT is cleared. Traffic,
                                                tables, slot state, counters, control, groups
                                                and matrix are not disturbed.
 ==========  =================================  ==============================================
@@ -530,17 +548,24 @@ completed before ``presetn`` fell may or may not be made. It is made whole or no
 software repeats it after the reset.
 
 No port accepts a transfer while the logic behind it is in reset. The reset pin reaches the
-logic through two synchronizer stages and two stages of the reset tree, so ``ingressN_ready``
-and ``egressN_valid`` are low from at most the sixth ``clk`` edge after ``rst_n`` falls until
-the pipe is out of reset, at most 8 ``clk`` cycles after ``rst_n`` rises. Transfers in the
-first five cycles after ``rst_n`` falls may still complete. Token returns are dropped while the core is in
-reset. Likewise ``apb_pready`` is low from at most the third ``pclk`` edge after ``presetn``
-falls. An APB transfer that starts while the APB side is in reset waits with ``apb_pready``
-low until it is out of reset, at most 3 ``pclk`` cycles after ``presetn`` rises, and then
+logic through two synchronizer stages and two stages of the reset tree, and each pipe lowers
+its ports one edge ahead of its reset. Counting the first ``clk`` edge that samples ``rst_n``
+low as the first, ``ingressN_ready`` and ``egressN_valid`` are sampled low at the fifth edge and
+at every later edge until the pipe is out of reset. Counting the edges that sample ``rst_n``
+high in the same way, ``ingressN_ready`` is sampled high again from the sixth. Transfers at the
+first four edges after the fall may still complete. Token returns are dropped while
+the core is in reset. Counted the same way from the first ``pclk`` edge that samples
+``presetn`` low, ``apb_pready`` is sampled low at the third edge and at every later edge while
+the APB side is in reset, so an APB transfer can still complete at the first two. An APB
+transfer that starts while the APB side is in reset waits with ``apb_pready`` low, which is
+sampled high again from the fourth ``pclk`` edge that samples ``presetn`` high, and then
 completes. Every ``pipe_busy`` bit reads 1 from the APB reset until the core has seen its end,
-at most 3 ``pclk`` cycles after ``presetn`` rises, so a COMMAND or RESULT access in that time
-ends in error. A pipe's ``pipe_error`` bit keeps the outcome of its last command while the
-next one runs. ``rst_n`` sets it for a running command, and ``presetn`` clears it. A COMMAND or RESULT access while ``STATUS.core_reset`` is set ends in error.
+through the fourth ``pclk`` edge that samples ``presetn`` high, so a COMMAND or RESULT access in
+that time ends in error. A pipe's ``pipe_error`` bit keeps the outcome of its last command while
+the next one runs. ``rst_n`` sets it for a running command, and ``presetn`` clears it. A command
+that ``rst_n`` ends this way reads zero in RESULT until the pipe's next command, even if the
+pipe had finished it. A COMMAND or RESULT access while ``STATUS.core_reset`` is set ends in
+error.
 
 A core reset alone restarts every slot's generation at zero, so a return of a token sent before
 the reset could match a token sent after it. The token neighbour and the switch core must

@@ -18,7 +18,7 @@ Each stage is one register stage of 714 ps.
 =====  ==========  ==========================================================================
 Stage  Register    Work
 =====  ==========  ==========================================================================
-S0     edge 1      Ingress register at the west pins, with a two-entry skid and a registered
+S0     edge 1      Ingress register at the west pins, with a one-entry skid and a registered
                    ready.
 S1     edge 2      TLP decode, class and table index. The route table samples its address.
 S2     edge 3      Route read data, half select, pointer check. The map samples its address.
@@ -52,12 +52,16 @@ lag. A
 stalled macro stage keeps its address with the chip enable high and reads the same word again.
 Token returns update slot state during a stall.
 
-A second stall, the front stall, holds S0 to S3 in the cycle after the hold queue is left with
-fewer than two free entries. The count is taken after that edge's appends and releases, so the
-last entry is never used and at most 63 descriptors are held. S4 then sees empty slots, while
-the S4 output, the merge, the egress skid, returns and releases keep moving. The flush token
-that a full queue waits for has already left S4, so the queue always drains once its returns
-arrive.
+A stall of n cycles costs the ingress n cycles. A word that S0 cannot pass on moves to the skid
+only when ready admits a new word behind it, and otherwise stays in the ingress register.
+Ready is low while the skid holds a word, so one skid entry covers the registered ready.
+
+The hold queue never stops the pipe. At most five accepted descriptors lie ahead of S4 (the
+ingress register, the skid and S1 to S3), and each may need an entry. Ready is therefore low
+while fewer than eight entries are free before an edge's append, which leaves an entry for each
+of them and one for the edge's own append. A full queue stops only new descriptors at the port,
+so an unheld descriptor already accepted never waits for a return. The flush token that a full
+queue waits for has already left S4, so the queue always drains once its returns arrive.
 
 Configuration bubble
 ~~~~~~~~~~~~~~~~~~~~
@@ -139,8 +143,9 @@ The word is transferred at edge r+4 against a bound of five. Returned slots ente
 queue that takes up to four a cycle. The first entry of each newly returned slot is read ahead
 of traffic in the pipe and ahead of an older drain. When a first entry takes the output slot,
 S0 to S4 stall for that cycle, so each such release delays traffic in the pipe by one cycle.
-The pipe lowers ingress ready from the cycle after it takes a return with held entries until
-its drain ends, so the rest of a drain uses empty slots. Two returns in one cycle give delays
+A return whose slot holds one entry costs the ingress only the stall cycle. When the slot holds
+more at the first entry's release, counting an entry appended at that edge, the pipe lowers
+ingress ready from then until the drain ends, so the rest of the drain uses empty slots. Two returns in one cycle give delays
 of 6 + 2 = 8 cycles for traffic and 4 and 5 cycles for the two first entries, so both bounds
 hold at two returns per pipe in any eight cycles, and each further return adds a cycle.
 
@@ -152,7 +157,18 @@ Token time-out
 
 A per-pipe tick and a 2-bit age per slot send an overdue token again with the same
 generation, so the first return of either copy releases the slot and the other is dropped. A
-lost return is thus recovered after three to four tick periods.
+lost return is thus found after three to four tick periods.
+
+Overdue slots are picked in turn from the slot after the last one picked, one a cycle at most,
+and the pick is staged with its generation and path from the slot state's info read. That read
+is shared with the drain engine, which needs it only for the flush token at the end of a drain,
+and the staging takes it for its one cycle. First-entry releases read the slot heads and never
+wait for it. While any slot is overdue the pipe lowers ingress ready, and drain steps wait
+while a resend is staged, so the pipe empties within about ten cycles. The resend then takes
+the first cycle in which nothing else is pushed and the output register is empty, so a return
+can still cancel it during back-pressure. Each further overdue slot follows two cycles later.
+A resend never stalls the pipe, so it delays no unheld descriptor and no first entry, and both
+latency bounds stay as they are. The rest of a drain waits for it.
 
 Configuration path
 ------------------
@@ -164,7 +180,13 @@ qualified crossing. The configuration agent copies the command into the target p
 command register over a pipelined bus and acknowledges at once, which frees the window. Each
 pipe reports completion with a done toggle, synchronized on the APB side against the APB
 side's own issue toggle for that pipe. A pipe's result and error bit are read across the
-domains only while that pipe is not busy, which is again a qualified crossing. A pipe that
+domains only while that pipe is not busy, which is again a qualified crossing. They change only
+at a command's end, with its done toggle, and at a cancel by the APB reset, during which every
+pipe reads busy. The core reset leaves them, because the APB side sees that reset two ``pclk``
+edges after the core does and may take a command's error bit in between. A command that the
+APB side still counts as running when it sees the core reset is ended there with its error bit
+set, and its pipe's RESULT reads zero until the next command, since the done toggle of a
+command that finished just before the reset may never reach ``pclk``. A pipe that
 waits for its bubble behind a long egress stall therefore delays only its own commands.
 
 Revision B
@@ -272,6 +294,12 @@ synchronized reset is synchronized again into the other domain, and either one c
 halves of the handshake. The synchronized APB reset is also sent to every pipe as a cancel, so
 that a command that waits in a stalled pipe cannot complete a later command after an APB
 reset.
+
+The ports close one edge ahead of the logic behind them. Each pipe's ingress ready and egress
+valid clear from the first of its two reset-tree stages, one edge before the pipe's own reset,
+so no word is taken or given at the first edge of that reset. ``apb_pready`` is the ready
+register ANDed with the output of the APB synchronizer, a flip-flop, so it falls at the same
+edge as the APB reset rises and the test-mode bypass never reaches the port.
 
 The minimum reset lengths of the specification follow from these stages:
 
@@ -393,7 +421,8 @@ cells a pipe, and ``SLOTS`` was to be set within 8 to 56 to come nearest 80,000 
 synthesis at 8, 12, 16 and 32 slots (run record Synthesis sizing of SLOTS) measured about 175
 cells a slot in each pipe. The part of a pipe that does not scale with slots is far larger than
 planned, mostly flip-flops: the 176-bit descriptor passes four stage registers, two skids and
-the output register, about 2,400 flip-flops a pipe. ``SLOTS = 8`` is therefore the lowest value
+the output register, about 2,400 flip-flops a pipe (revision A as released; revision A1 and
+revision B keep one ingress skid entry instead of two). ``SLOTS = 8`` is therefore the lowest value
 of the range and still the nearest to the estimate.
 
 The corrected size of revision A, from the synthesis of its final RTL (run rc4):
