@@ -13,10 +13,12 @@ REVA1_SIGNOFF = signoff/$(REVA1_DESIGN).toml
 
 # STAGE SETTINGS
 # Revision A1 is revision A's RTL with the mend of its port faults, laid out again on revision A's
-# floorplan. Only the netlist and the floorplan stage differ from revision A: placement, clock
-# tree, routing, hooks and the routed ECO are revision A's own scripts.
+# floorplan. The netlist, the floorplan stage and one hook differ from revision A: placement,
+# clock tree, routing and the routed ECO are revision A's own scripts, and the hooks are revision
+# A's but for the size of the hold queue's memory clock buffers after the tree.
 ifeq ($(DESIGN),$(REVA1_DESIGN))
 RTL_LIST = $(REVA1_RTL_LIST)
+HOOKS_DIR = eco/rev_a1/hooks
 FLOORPLAN_SCRIPT = eco/rev_b/2_floorplan.tcl
 FLOORPLAN_INPUTS = $(FLOORPLAN_SCRIPT) eco/rev_b/settings.tcl $(REVA1_START_DEF)
 README_PICTURE = doc/layout_reva1.png

@@ -1,0 +1,1 @@
+source [file join tools hooks [file tail [info script]]]
