@@ -292,3 +292,53 @@ flow figures as rc3. The later rows and their records name commits of the presen
      - 0 (sign-off DRC)
      - 105,520 synthesized, 148,752 final
      - Whole sign-off of revision B's recovered layout (rb3)
+   * - Revision A1 trial, first passing mend
+     - work tree before 1e5a86a
+     - final, GDS; flow check failed on setup
+     - -6.59 (flow)
+     - 
+     - +10.0 FF (flow)
+     - not read
+     - 0 (router)
+     - 98,598 synthesized
+     - Port mends
+   * - Revision A1 ra1
+     - 1e5a86a
+     - final, GDS, sign-off ``--only slack,electrical,frozen``
+     - +7.8
+     - 0
+     - +7.4
+     - 1,918 gcells in the router's congestion report (rc4 712)
+     - 0 (router)
+     - 98,645 synthesized, 141,957 final, 57.1%
+     - Port mends
+   * - Revision B rb4
+     - 1e5a86a
+     - final, GDS, sign-off ``--only slack,electrical,frozen``
+     - +7.9
+     - 0
+     - +5.7
+     - 4,320 gcells in the router's congestion report
+     - 0 (router)
+     - 104,355 synthesized, 145,771 final, 58.0%
+     - Port mends
+   * - Revision A1 ra1, whole sign-off with ``--record``
+     - 1e5a86a
+     - whole sign-off: SIGNOFF FAIL, 28 passed, ``ir`` failed (3.51% VDD, 3.16% VSS)
+     - +7.8
+     - 0
+     - +7.4
+     - not read
+     - 0 (sign-off DRC)
+     - 98,645 synthesized, 141,957 final
+     - Port mends
+   * - Revision A1 ra2 (hold-queue memory clock buffers at BUFx4)
+     - 80d6173
+     - final, GDS, sign-off ``--only power,ir,slack,electrical``: ``electrical`` failed (slew, 7 pins)
+     - +21.8
+     - 0
+     - +6.2
+     - not read
+     - 0 (router)
+     - 98,645 synthesized, 142,945 final, 57.2%
+     - Port mends

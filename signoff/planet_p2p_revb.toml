@@ -1,7 +1,7 @@
 include = ["signoff/planet_p2p_revb.limits.toml", "signoff/planet_p2p_common.toml"]
 design = "$build/design.json"
-# The constraint audits search from each of the 3,231 ports alone, one thread each, which
-# took over three hours per mode on this machine.
+# The constraint audits search from each of the 3,231 ports alone, one thread each. In a whole
+# run of revision B's rb3 they took over three hours a mode.
 patience = 5
 
 [vars]

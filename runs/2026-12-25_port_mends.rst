@@ -1,0 +1,244 @@
+Port mends: revision A1 (ra1, ra2) and revision B (rb4)
+=======================================================
+
+Six faults at the ports were found by simulation in revision A's RTL and in revision B's patched
+copy. This record covers the tests that show them, the mend, the layouts built from it and the
+sign-off runs made on them. The sources are those of commit 1e5a86a; the layouts were built at
+8 threads on a machine whose caches were empty at the start of the session.
+
+Tests before the mend
+---------------------
+
+tests/port_faults has one case for each fault, written from the specification by someone other
+than the RTL's author. Each case ran at ``SLOTS`` = 8 and 56 on revision A's released RTL
+(``rtl/``) and on revision B's sources of rb3 (``rtl/`` with the patch of commit 3aad4b3). All
+24 runs failed, each only on its own check, with the same figures on both revisions:
+
+======================  ============  ===================================================
+Case                    Check         Failure before the mend
+======================  ============  ===================================================
+lost_return_under_load  resend        no resend in 20,020 cycles under an unslotted read
+                                      every cycle (limit 64 at SLOTS = 8)
+resend_fairness         resend        slot 7 (55) never resent in 2,600 cycles, while
+                                      slots 0 to 5 had 867 resends
+path_change_rate        rate          0.450, 0.499, 0.666, 0.800 descriptors a cycle for
+                                      k = 1, 2, 4, 8 (0.500, 0.667, 0.800, 0.889 stated)
+full_queue_unheld       unheld        unslotted reads left 549 cycles after their sampling
+                        latency       edge, behind 63 held descriptors
+reset_ready             pready,       ``apb_pready`` 1 at the first three ``pclk`` edges;
+                        ready         ``ingressN_ready`` and ``egressN_valid`` 1 at the fifth
+                                      ``clk`` edge
+error_after_reset       pipe_error    STATUS 0 after an erroring command for rst_n 19.0 to
+                                      36.5 ns after the COMMAND write (36 of 121 delays)
+======================  ============  ===================================================
+
+``make port-tests-fail`` repeats the 12 runs on ``rtl/`` and passes only when each fails on its
+own check; it passed at commit 1e5a86a.
+
+The mend
+--------
+
+The mend is eco/rev_a1/rtl.patch, applied to a copy of ``rtl/`` for revision A1 and ahead of
+revision B's own patch for revision B. What it changes is in the commit message of 1e5a86a and
+in the plan. Two versions came before it:
+
+- A first version gave each resend a stall cycle of the pipe. The sign-off bench failed two of
+  15 runs on it: in ``reset_core`` unheld descriptors took 9 and 10 cycles with at most two
+  returns near them, since a resend stall is one more delay that the latency budget does not
+  hold, and in ``ordering`` a resend pushed behind back-pressure was first shown 11 edges after
+  its return was sampled. The version kept lowers ingress ready instead and takes an empty
+  egress cycle, so it never stalls the pipe.
+- The review of the changed plan (doc/design_review.rst, Review of the port mends) found that a
+  read command finishing within four ``clk`` edges of the pipe's reset could be reported as an
+  error while RESULT kept its data. The APB side now marks a command that the core reset ends,
+  and RESULT reads zero for it. With that change ingress ready was also made low while any slot
+  is due, rather than only while a resend is staged, so that a round of resends runs two cycles
+  apart.
+
+Tests after the mend
+--------------------
+
+All 12 runs pass on revision A1's RTL and on revision B's (``make port-tests``), and the idle
+return test passes on both. Figures of the runs:
+
+- path_change_rate: the lowest pipe rates are 0.500, 0.667, 0.800 and 0.889.
+- The first resend of a lost return left 43 cycles after its token (A1) and 45 (B), against a
+  limit of 64 at ``SLOTS`` = 8 and 160 at 56; in resend_fairness slot 7 (55) left after 14
+  cycles against 40 (136).
+- error_after_reset, second sweep (a control read cut by ``rst_n`` at 121 delays): 83 delays
+  gave no error and the data, 38 an error and zero, none anything else. On revision A as
+  released the same sweep gave 83 with no error and a RESULT of zero, which the test fails.
+
+The sign-off bench (15 runs on A1, 16 on B) passes on both. Its workload figures on A1 are
+11.204 G descriptors/s, at most 5 cycles to a first release, and a largest unheld latency of
+10 cycles, which the bench allows because of the returns near those descriptors (excess 2). The
+rate of the window with path changes fell from 9.712 G descriptors/s in release 1.0 to 9.625.
+
+Layouts
+-------
+
+=========================  =========================  =========================
+Figure                     ra1 (revision A1)          rb4 (revision B)
+=========================  =========================  =========================
+Synthesized cells          98,645 (A: 100,041)        104,355 (rb3: 105,520)
+Final cells, SLVT          141,957, 9.4%              (see below)
+Flow after the routed ECO  setup +13.1 ps, hold        setup +11.0 ps, hold
+                           +10.1 ps FF                 +12.1 ps FF
+Sign-off, slack only       setup +7.8 ps, hold         setup +7.9 ps, hold
+                           +7.4 ps                     +5.7 ps
+Frozen floorplan           7 of 7                      7 of 7
+DEF against A's floorplan  40 macros, 176,802 supply   40 macros, 176,802 supply
+                           shapes equal                shapes equal
+Flow time                  8 min                       10 min
+=========================  =========================  =========================
+
+A trial layout of A1 from the first passing version of the mend, before the review, missed
+setup in the flow by 6.59 ps on one path, pipe 3's map memory to ``s3_word[185]``, whose
+launching clock arrived at 388.5 ps against 283.0 ps at the capturing register. The final RTL's
+layout met it. The map memory's late clock is revision A's tree as it stands, whose script is
+frozen.
+
+On ra1, equivalence of the routed netlist with the patched RTL was proved in both steps, scan
+shift passed through all 32 chains (longest 942) and the four-state reset run passed. The mean
+register arrival of ``clk`` at SS is 317.3 ps with a skew of 120.0 ps (rc4: 367.6 and 123.0).
+
+On rb4 the same checks passed: equivalence in both steps, scan shift through 32 chains of
+2,074 bits (longest 973), the four-state reset run, the DEF comparison's failing test (moved
+macro and strap exit 1, cut-off DEF exit 2). Its final netlist has 145,771 cells, 12.1% SLVT.
+The mean register arrival of ``clk`` at SS is 331.2 ps with a skew of 150.2 ps (rb3: 353.7 and
+165.4).
+
+Sign-off on rb4 (``--only`` runs)
+---------------------------------
+
+================================================  ================================================
+Run                                               Result
+================================================  ================================================
+``--only slack,electrical,frozen``                pass: setup +7.9 ps, hold +5.7 ps; frozen 7 of 7
+``--only lock,design,bench,coverage,mutants``     pass: 16 runs; 99.67% of lines, 97.45% of
+                                                  branches; mutants 93.3% (28 of 30), control 90%
+                                                  (18 of 20)
+``--only power,ir``                               pass: 219.11 mW on the window (rb3: 220.30), IR
+                                                  drop 1.66% on the worse rail
+================================================  ================================================
+
+The mutant survivors on rb4's sources::
+
+  survivor 21 (all): p2p_reset_pipe.sv:20: g_pipe[0].u_reset_pipe.test_mode stuck at 1 as the
+    condition of 'test_mode ? reset_in : reset_stage1', in the logic of
+    g_pipe[3].u_pipe.u_egress.reset_early
+  survivor 22 (all): p2p_permission.sv:43: command_data[1] stuck at 0 in
+    'group[slot] <= command_data[2:0];'
+  survivor 93 (control): p2p_release.sv:305: candidate_valid stuck at 1 in '!candidate_valid'
+  survivor 95 (control): p2p_token_timer.sv:120: resend_returned stuck at 1
+
+Survivor 21 closes the ports two edges earlier, which the specification allows ("transfers at
+the first four edges may still complete"), so no test can fail on it. Survivor 22 is the group
+write fault that ``make revb-group-write-test`` catches. Survivor 95 restages a resend each
+cycle until the pipe is empty, which delays it by a cycle or two within its bound. Survivor 93
+leaves the drain's candidate unloaded when an entry is appended to a slot whose drain has caught
+up; no test reaches that case yet. All four stand in signoff/pending.
+
+Hand-off views
+--------------
+
+``make DESIGN=planet_p2p_reva1 views views-check-test`` passed on ra1: 3,237 LEF pins equal to
+the DEF, 13,020 arcs a corner within 1.14 ps of the block's own timing, and the check's failing
+test failed its two faults. On rb4 the check failed::
+
+  FAIL slow setup apb_paddr[0] pclk rise: model 597.27, block 582.35 (+14.92)
+  ...
+  VIEWS CHECK FAILED: 30 problems
+
+All 30 are setup arcs of APB inputs, 14.9 to 15.0 ps high at SS and 7.6 ps at FF. The block's
+own figure for ``apb_paddr[0]`` on rb4 (582.3 ps) is 14 ps below ra1's (596.6 ps), while the
+model's is close to ra1's. A search from that port on rb4, set up as the port search is, finds
+its worst register path at ``u_apb.window_write`` with 582.35 ps, the port search's figure. The
+path behind the model's 597.27 ps was not found in this session.
+
+Whole sign-off of ra1
+---------------------
+
+``signoff run signoff/planet_p2p_reva1.toml -j 4 --record`` ran on ra1 at commit 1e5a86a, from
+12:33 to 14:43 (2 h 9 min), beside the other work of the session::
+
+  SIGNOFF FAIL planet_p2p_reva1 (not signed off): 28 passed; failed: ir; not applicable:
+  antenna, rebuilt, levels, faults, record
+
+Every other check passed, the four constraint audits among them (``sdc`` after 7,750 s), so
+patience 5 sufficed. The figures it wrote to runs/signoff.csv are not committed, since the run
+did not pass.
+
+Static IR drop of ra1
+---------------------
+
+::
+
+  FAIL  ir           0 of 2 items passed, 3392 s
+          fail drop/VDD: 3.5081 % (at most 3), 24.6 mV at clkbuf_macro_18 (112.374, 175.23)
+          fail drop/VSS: 3.159 % (at most 3), 22.1 mV at rebuffer15507 (44.739, 167.94)
+
+Its power is rc4's: 426.18 mW (rc4 426.35), of it 183.93 mW in the 24 hold-queue register
+files, 43.56 mW in registers, 25.55 mW in the clock tree. Only 8 VDD nodes and 15 VSS nodes are
+over 21 mV. All lie in one row: at y = 175.23 um beside pipe 2's hold-queue register file, whose
+own supply node reads 22.7 mV, and at y = 167.94 um beside pipe 1's. The grid is revision A's by
+DEF comparison, so the cells placed along those macro edges carry the difference.
+
+``--only power,ir`` on rc4 on this machine read 426.35 mW and passed, with its worst VDD node at
+the same place (``clkbuf_macro_18``, 16.34 mV). The difference is the size of the memory clock
+buffers. Revision A's tree script gives each memory clock pin a buffer with the master of the
+nearest leaf buffer and places it at the pin, beside the memory's supply pins::
+
+  buffer           rc4        ra1
+  clkbuf_macro_14  BUFx4 SL   BUFx12f SL
+  clkbuf_macro_18  BUFx4 SL   BUFx12f SL
+  clkbuf_macro_19  BUFx4 SL   BUFx12f SL
+
+Fix: revision A1 takes hooks of its own (eco/rev_a1/hooks, commit 80d6173). They are revision
+A's, and after the tree one step replaces every memory clock buffer of a hold-queue register file
+that is bigger than BUFx4 by the BUFx4 of the same threshold voltage, as in rc4. It resized 26.
+
+Layout ra2
+----------
+
+A trial build with the hook, in a folder of its own, was judged by ``--only
+power,ir,slack,electrical`` (with ``-D build=``), and ``make reva1`` then rebuilt ra2 in place.
+
+==========================  ==============================  ==============================
+Figure                      ra1                             ra2
+==========================  ==============================  ==============================
+Flow, after the routed ECO  setup +13.1 ps, hold +10.1 ps    setup +11.9 ps, hold +10.0 ps
+Sign-off setup, hold        +7.8 ps, +7.4 ps                +21.8 ps, +6.2 ps
+Power on the window         426.18 mW                       427.07 mW
+Static IR drop              3.51% VDD, 3.16% VSS (fail)     2.72% VDD, 2.89% VSS (pass)
+Max slew                    pass                            7 pins over (fail)
+==========================  ==============================  ==============================
+
+On ra2 sign-off finds seven pins over the slew limit, all on net ``net12`` of ``rebuffer12``::
+
+  load_slew53507/A                        0.320000    0.370888   -0.050888 (VIOLATED)
+  load_slew53508/A                        0.320000    0.368569   -0.048569 (VIOLATED)
+  rebuffer12/Y                            0.320000    0.358138   -0.038138 (VIOLATED)
+
+The rebuilt ra2 is byte for byte the trial's DEF and SPEF. On it the flow checks and the DEF
+comparison passed, ``frozen`` 7 of 7, equivalence in both steps, scan shift (32 chains, longest
+942), the four-state reset run, and the views with their failing test (13,020 arcs a corner
+within 0.77 ps). It has 142,945 cells, 12.9% SLVT, a mean register arrival of ``clk`` of
+319.8 ps at SS and a skew of 137.1 ps, whose latest pin is pipe 2's hold-queue read clock at
+416.2 ps behind its BUFx4.
+
+The flow's own check of the same database reports no slew violator, because its extraction
+reads that net lighter than sign-off's, so the routed ECO had nothing to repair. The miss stands
+in signoff/pending as ``planet_p2p_reva1:electrical`` and is the next work on revision A1, with a
+whole sign-off of ra2.
+
+Constraint audits
+-----------------
+
+The whole sign-off of rb3 had run out of its 180 minutes in the audits. To tell the machine
+from the layout, ``signoff run signoff/planet_p2p.toml --only sdc -j 1`` ran on revision A's
+rc4, rebuilt here. Its function-mode audit took 1 h 48 min (11:52 to 13:40) while the machine
+also ran two flows, simulations and other sign-off runs. In the whole run of ra1 both audits
+started at 13:05 and ended by 14:43, and ``sdc`` passed after 7,750 s of the run. The
+configurations of A1 and B have patience 5 (300 minutes), which no run of this session came
+near; rb3's overrun is not explained by them.

@@ -9,10 +9,11 @@ in ASAP7 with 40 SRAM macros, laid out as an L around the packet-buffer controll
 Revision B adds peer-to-peer egress control: a group for each source slot and a permission
 matrix for each pipe, which can refuse a shortcut.
 
-![Routed revision A](doc/layout.png)
+![Routed revision A1](doc/layout_reva1.png)
 
-The picture is revision A's routed layout (rc4), drawn by `make readme-picture`. Revision B's,
-on the same floorplan, is doc/layout_revb.png (rb3, `make DESIGN=planet_p2p_revb readme-picture`).
+The picture is revision A1's routed layout (ra2), drawn by `make DESIGN=planet_p2p_reva1
+readme-picture`. Revision B's, on the same floorplan, is doc/layout_revb.png (rb4), and revision
+A's of release 1.0 is doc/layout.png (rc4).
 
 ## Status
 
@@ -20,77 +21,121 @@ on the same floorplan, is doc/layout_revb.png (rb3, `make DESIGN=planet_p2p_revb
 |---|---|---|---|
 | 1.0 | 9120e1a | Both revisions signed off; design files of 549c1c3 | `SIGNOFF_ARGS=--release` on a fresh clone of 549c1c3, 4 h 6 min: SIGNOFF PASS for both, own checks 6 of 6 (runs: Release 1.0, make signoff on a fresh clone) |
 
-Release 1.1 is in progress: power and IR drop judged on the workload run's sustained window,
-and power recovery of revision B. So far:
+Release 1.0 has six faults at its ports, in both revisions: a lost token return is never
+recovered while the pipe's egress is busy, a due resend can be passed over for ever, traffic
+that changes path runs at k / (k + 2) instead of k / (k + 1), an unheld descriptor can wait
+behind a full hold queue far beyond 8 cycles, the ready ports are still high at the first edge of
+a reset, and a command that ends in error can read as successful after `rst_n`. The current job
+mends them:
 
-- The locked limits now judge power and IR drop between the workload run's start and end marks
-  (commit 351d554). Revision A's layout rc4 was not rebuilt (`make final` rebuilds nothing), and
-  its whole sign-off against the new lock passed with `--record`: SIGNOFF PASS, 28 passed,
-  426.35 mW on the window against 405.4 mW over the whole run, IR drop 2.33% VDD and 2.39% VSS
-  (runs: Power and IR drop on the sustained workload). **Revision A is signed off** against the
-  current lock, at the sources of release 1.0.
-- Revision B's layout of release 1.0 (rb2) reads 431.91 mW and 2.25% and 2.45% on the window
-  (`--only power,ir`). The power recovery's target is therefore at most 302.3 mW.
-- Revision B's recovery gates the clocks of the register files, the maps and rarely loaded
-  registers (doc/plan.rst, Clock gating of the memories). On its layout rb3 (commit 4188a2d)
-  sign-off reads 220.30 mW on the window, 49.0% below rb2, and 1.62% and 1.80% of IR drop, with
-  setup and hold met at both corners; the table for rb3 below gives the rest.
-- rb3's whole sign-off ran once, at commit 3aad4b3 on a rebuilt layout, and did not pass:
-  `SIGNOFF FAIL`, 25 passed, while the four constraint audits (sdc, constrained, clocks,
-  exceptions) ended at their time-out of 180 minutes before either mode's audit had finished.
-  Every check that bears a figure passed with rb3's figures (runs: Whole sign-off of revision
-  B's recovered layout). **Revision B at the current commit is not signed off**, and `make
-  signoff` for release 1.1 has not been run.
+- **Revision A1** (`planet_p2p_reva1`) is revision A's frozen RTL with the mend as a patch
+  (eco/rev_a1/rtl.patch) that make applies to a copy, laid out again on revision A's floorplan
+  with revision A's own flow scripts and hooks of its own (eco/rev_a1/hooks), and signed off by
+  its own configuration with revision A's limits and a `[frozen]` table
+  (signoff/planet_p2p_reva1.toml). It replaces revision A. Revision A itself stays as released
+  and still builds with `make final`.
+- **Revision B** applies the same patch ahead of its own and was laid out again (rb4). Its
+  power recovery of release 1.1's job (rb3) is kept; that release is deferred until the mends
+  are signed off.
+- `make port-tests` runs one case for each fault, at `SLOTS` = 8 and 56, on the design's RTL.
+  All 12 runs pass on both revisions, and `make port-tests-fail` shows each case failing on
+  revision A's released RTL on its own check (runs: Port mends).
 
-CI runs both revisions side by side (`make ci`). `.ci/run` on a fresh clone of commit 3aad4b3
-with an empty HOME and no other environment than `PATH` passed in 1 h 10 min (revision A 8
-passed, revision B 15 passed), sharing the machine with the end of rb3's sign-off; the commits
-after it change only documents and run records.
+**Neither revision is signed off at the current commit.** Figures below come from the sources of
+commit 1e5a86a, the layouts ra2 (commit 80d6173) and rb4, and name their runs. Closed for both
+revisions: the sign-off bench, coverage and mutants, the port tests, setup and hold in sign-off,
+the frozen floorplan, the DEF comparison, equivalence of the routed netlist, scan shift and the
+four-state reset run; and for revision B power and IR drop on the window. Open:
 
-Since release 1.0, revision B's DEF comparison and the views check read DEF sections with one
-shared reader, and the comparison's test also sees a cut-off DEF refused; both checks and their
-failing tests were run again on the release's layouts and passed. The views check takes several
-paths an input group since commit d185f41: on rb3 the worst falling `rst_n` path ends at the reset
-bypass under a max delay with no capturing clock, which had left the check without a line. Two
-tests of our own came with the recovery's review, each with a failing case: `make idle-return`
-(a token return after a long idle stretch, both revisions) and `make revb-group-write` (every
-group bit of every pipe and slot, which the locked bench's surviving mutant escapes).
-
-Open:
-
-- Revision B at the current commit (layout rb3) has no passing whole sign-off: the constraint
-  audits need more than their 180 minutes on rb3, about 20 minutes more by their rate at the
-  end, where revision A's and rb2's ended within whole runs of about 2 hours. The cause is not
-  yet found: timing runs of our own find a search from one port as long on revision A as on rb3,
-  and this machine is a replacement whose speed against the earlier one is not known. A longer
-  patience alone would make `make signoff` with `--release` longer than 6 hours. Release 1.1 is
-  not made.
-- signoff/pending lists the project's own item of the recovery: mutant 21 survives on revision
-  B's bench (29 of 30, above the bar, and the bench is locked in this job); `make
-  revb-group-write-test` catches that fault in every pipe.
-- eco/rev_b/4_cts.tcl repeats the tree repair and report lines of flow/4_cts.tcl, which stays
-  as it is because revision A's flow is frozen and the file is an input of its stage stamps.
-- The clock tree's mean register arrival at SS rose from 313.4 ps on rb2 to 353.7 ps on rb3,
-  and the skew from 112.3 to 165.4 ps, led by the hold queue's read clocks. Three trial trees
-  from rb3's placement (slower leaves with a strong trunk, copies of the clock gates, both)
-  brought the mean arrival down to 318 ps but none lowered the power estimate, so rb3's tree
-  stays (runs: Revision B clock tree depth).
-- A group or matrix write cut by `presetn` may or may not be made, and revision B's bench
-  accepts either, but only "made" has ever been seen. The RTL explains it: `presetn` reaches the
-  core through two `pclk` and two `clk` synchronizer stages, at least one `pclk` cycle after it
-  falls, while a completed COMMAND reaches its pipe within a few `clk` cycles. "Not made" cannot
-  occur in this design, so no run produces it.
-- Two flow files stay as they are because revision A's flow is frozen and both are inputs of
-  its stage stamps: revision B's floorplan script repeats the netlist-loading lines of revision
-  A's, and the views script is hashed into every stage stamp, so a change to it would rebuild
-  both layouts.
+- Revision A1: the whole sign-off of its first layout ra1 passed 28 checks, the constraint audits
+  among them, and failed only the static IR drop, 3.51% (VDD) and 3.16% (VSS) against 3%, beside
+  the hold-queue register files of pipes 2 and 1. The memory clock buffers there had become
+  BUFx12f where rc4 had BUFx4, and A1's hooks now hold them to BUFx4. On the resulting layout
+  ra2 the drop is 2.72% and 2.89%, but sign-off finds 7 pins of one net over the slew limit
+  (0.371 ns against 0.32 ns), which the flow's extraction does not show. That miss stands in
+  signoff/pending (`planet_p2p_reva1:electrical`); ra2 has had no whole run.
+- Revision B's whole sign-off has not run on rb4; it needs a session of its own (one whole run
+  at a time, over two hours).
+- Revision B's hand-off views fail their check on 30 APB input setup arcs, where rb4's SS model
+  is 15 ps and its FF model 7.6 ps above the block's own port timing; revision A1's pass with the
+  same scripts. The cause is not yet found (signoff/pending, `revb_views`).
+- Mutant survivors, above both bars: 29 of 30 and 18 of 20 on revision A1's sources, 28 of 30
+  and 18 of 20 on revision B's. signoff/pending gives each survivor with its reason; two of
+  them (the drain's candidate reload on an append, a staged resend taken as returned) have no
+  test yet.
+- doc/integration.rst still gives the views, clock and power figures of rc4 and rb2.
+- The constraint audits ran out of their 180 minutes in revision B's whole run of rb3. Both
+  configurations of the mended revisions have patience 5. In this session the function-mode
+  audit of rc4 alone took 1 h 48 min, and ra1's whole run with both audits ended in 2 h 9 min.
+- The review of the mends left one point open (doc/design_review.rst, Review of the port mends,
+  finding 7): the plan and the specification disagree on a table command during a long egress
+  stall. It predates the mends.
+- The rate of the bench's window with path changes fell from 9.712 to 9.625 G descriptors/s with
+  the mend (throughput 11.204 either way). Its cause was not measured. One candidate: a drain
+  now closes ingress at its first entry's release rather than at the return, a few cycles
+  later, so its steps wait longer for the pipe to empty.
+- eco/rev_b/4_cts.tcl repeats the tree repair and report lines of flow/4_cts.tcl, and revision
+  B's floorplan script repeats revision A's netlist-loading lines, because revision A's flow is
+  frozen and those files are inputs of its stage stamps.
 - Estimates the sign-off rests on are listed in doc/integration.rst: typical-only memory
   views, memories without GDS, and LVS that traces metal to the cells' pins.
+
+CI runs revisions A1 and B side by side (`make ci`). `.ci/run` on a fresh clone of commit 80d6173
+with an empty HOME and no other environment than `PATH` passed in 42 min (revision A1 13 passed,
+revision B 16 passed); the commits after it change only documents, run records, pictures and
+comments of the sign-off configurations.
 
 Figures come from the runs that the tables name, each with its commit in runs/runs.rst; runs/
 holds the run table and a record of each run.
 
-### Revision A (`planet_p2p`, frozen)
+### Revision A1 (`planet_p2p_reva1`, layout ra2)
+
+Figures of ra2, built from commit 80d6173 (sources of 1e5a86a, with revision A1's hooks). ra1,
+the first layout of the same sources, passed every check of its whole sign-off but the static IR
+drop (runs: Port mends).
+
+| Target | Limit | Measured | Source | Status |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, func | setup slack >= 0 at 714 ps | +21.8 ps | sign-off `--only power,ir,slack,electrical`, ra2 | met |
+| Hold, SS and FF, both modes | >= 0 | +6.2 ps at FF, +26.5 ps at SS | sign-off `--only power,ir,slack,electrical`, ra2 | met |
+| Slew, capacitance, fanout | within Liberty's limits | 7 pins of one net over the slew limit, worst 0.371 ns against 0.32 ns | sign-off `--only power,ir,slack,electrical`, ra2 | not met, in signoff/pending |
+| Power on the sustained window | | 427.07 mW (rc4: 426.35) | sign-off `--only power,ir,slack,electrical`, ra2 | |
+| Static IR drop on the window | 3% | 2.72% VDD, 2.89% VSS (estimate, typical-only memory views; ra1 3.51% and 3.16%) | sign-off `--only power,ir,slack,electrical`, ra2 | met |
+| Port faults | each case passes at `SLOTS` 8 and 56 | 12 of 12 | `make DESIGN=planet_p2p_reva1 port-tests`, 1e5a86a | met |
+| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 15 of 15 runs, 11.204 G descriptors/s, first release at most 5 cycles; coverage passed; 29 of 30, 18 of 20 (survivors in signoff/pending) | whole sign-off of ra1, 1e5a86a | met |
+| Standard cells | about 80,000 | 98,645 synthesized, 142,945 final | synthesis and `scripts/check_cells.py`, ra2 | over the estimate, as revision A |
+| SLVT share | at most 25% | 12.9% | `scripts/check_cells.py`, ra2 | met |
+| Utilization over the L | 59% | 57.2% | floorplan check, ra2 | below 59%, the frozen outline of revision A |
+| Frozen floorplan; macros and grid by DEF | as revision A's | 7 of 7; 40 macros and 176,802 supply shapes equal | sign-off `frozen`, `make reva1-def-compare`, ra2 | met |
+| Equivalence of the routed netlist with the patched RTL | proved | equivalent in both steps | `make DESIGN=planet_p2p_reva1 equiv-final`, ra2 | met |
+| Scan shift, four-state reset | pass | 32 chains (longest 942) shifting 2,012 bits, no mismatch; no unknown control output over 894 cycles | `scan-sim`, `xprop-sim`, ra2 | met |
+| Clock tree | | mean register arrival 319.8 ps at SS; skew 137.1 ps, to the hold-queue read clock of pipe 2 at 416.2 ps behind its BUFx4 (rc4: 367.6, 123.0) | `make DESIGN=planet_p2p_reva1 clock-figures`, ra2 | |
+| Hand-off views | check passes | 13,020 arcs a corner within 0.77 ps of the block's timing, 3,237 LEF pins equal to the DEF; the check's failing test passes | `make DESIGN=planet_p2p_reva1 views views-check-test`, ra2 | met |
+| Whole sign-off | SIGNOFF PASS | ra1: SIGNOFF FAIL, 28 passed, `ir` failed; the four constraint audits passed within the run's 2 h 9 min. ra2: not run whole | `signoff run --record` on ra1 at 1e5a86a | open |
+
+### Revision B (`planet_p2p_revb`, layout rb4)
+
+| Target | Limit | Measured | Source | Status |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, func | setup slack >= 0 at 714 ps | +7.9 ps | sign-off `--only slack,electrical,frozen`, rb4 | met |
+| Hold, SS and FF, both modes | >= 0 | +5.7 ps | sign-off `--only slack,electrical,frozen`, rb4 | met |
+| Port faults | each case passes at `SLOTS` 8 and 56 | 12 of 12 | `make DESIGN=planet_p2p_revb port-tests`, 1e5a86a | met |
+| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs, 11.204 G descriptors/s; 99.7% of lines, 97.5% of branches; 28 of 30, 18 of 20 (survivors in signoff/pending) | sign-off `--only lock,design,bench,coverage,mutants`, 1e5a86a | met |
+| Standard cells | corrected estimate 103,400 synthesized, 146,600 after layout | 104,355 synthesized, 145,771 final | synthesis and `scripts/check_cells.py`, rb4 | |
+| SLVT share | at most 25% | 12.1% | `scripts/check_cells.py`, rb4 | met |
+| Utilization over the L | at most 64% | 58.0% | floorplan check, rb4 | met |
+| Power on the sustained window | at most 302.3 mW (30% below rb2's 431.91) | 219.11 mW (rb3: 220.30) | sign-off `--only power,ir`, rb4 | met |
+| Static IR drop on the window | 3% | 1.66% on the worse rail (estimate, typical-only memory views) | sign-off `--only power,ir`, rb4 | met |
+| Frozen floorplan; macros and grid by DEF | as revision A's | 7 of 7; 40 macros and 176,802 supply shapes equal | sign-off `frozen`, `make revb-def-compare`, rb4 | met |
+| DEF comparison's failing test | fails on a moved macro, a moved strap and a cut-off DEF | all three as expected | `make revb-def-compare-test`, rb4 | met |
+| Equivalence of the routed netlist with the patched RTL | proved | equivalent in both steps | `make DESIGN=planet_p2p_revb equiv-final`, rb4 | met |
+| Scan shift, four-state reset | pass | 32 chains, 2,074 bits each, no mismatch; no unknown control output over 894 cycles | `scan-sim`, `xprop-sim`, rb4 | met |
+| Clock tree | | mean register arrival 331.2 ps at SS, skew 150.2 ps (rb3: 353.7, 165.4) | `make DESIGN=planet_p2p_revb clock-figures`, rb4 | |
+| Whole sign-off | SIGNOFF PASS | not run on rb4 | | open |
+
+### Revision A as released (`planet_p2p`, release 1.0, layout rc4)
+
+These figures stand for release 1.0. They do not cover the six port faults above.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -116,34 +161,15 @@ holds the run table and a record of each run.
 
 Revision A's sign-off ran twice on the same layout: at commit 62c4dce (runs: Sign-off of revision
 A), and again at commit 78ffa0e against the lock with the outline (runs: Revision A against the
-outline lock), SIGNOFF PASS both times. Its RTL is that of commit 551dee8, and its constraints,
-flow and scripts are those of a65da15; later commits add only make targets and hooks that leave
-its stage stamps unchanged (`make final` rebuilds nothing).
+outline lock), SIGNOFF PASS both times; at commit 16ff784 its whole sign-off passed against the
+lock that judges power on the workload's window (runs: Power and IR drop on the sustained
+workload). Its RTL is that of commit 551dee8, and its constraints, flow and scripts are those of
+a65da15; later commits add only make targets and hooks that leave its stage stamps unchanged
+(`make final` rebuilds nothing).
 
-### Revision B after the power recovery (`planet_p2p_revb`, layout rb3, not signed off)
-
-Figures of rb3, built from commit 4188a2d; runs: Revision B power recovery (rb3).
-
-| Target | Limit | Measured | Source | Status |
-|---|---|---|---|---|
-| Power on the sustained window | at most 302.3 mW, 30% below rb2's 431.91 | 220.30 mW (49.0% below): register files 3.1, maps 11.7, route tables 32.7, stated 76.0, registers 41.0, clock tree 22.1 | sign-off `--only power,ir,slack`, rb3 | met |
-| Static IR drop on the window | 3% | 1.62% VDD, 1.80% VSS (estimate, typical-only memory views; rb2 2.25% and 2.45%) | sign-off `--only power,ir,slack`, rb3 | met |
-| Clock tree | | mean register arrival 353.7 ps at SS (rb2 313.4), 1,680 tree buffers (rb2 1,891), skew 165.4 ps at SS with the hold queue's read clocks the latest at 470.9 ps (rb2 112.3) | `make DESIGN=planet_p2p_revb clock-figures`, rb3 | |
-| Setup, SS, both modes | >= 0 | +21.6 ps func, +168.6 ps shift | sign-off `--only power,ir,slack`, rb3 | met |
-| Hold, SS and FF, both modes | >= 0 | +8.8 ps at FF, +30.9 ps at SS | sign-off `--only power,ir,slack`, rb3 | met |
-| Bench on the patched RTL | pass | pass, 11.204 G descriptors/s, 8 / 5 cycles at most | sign-off `--only lock,design,bench`, 1d3c26d | met |
-| Coverage and mutants | 90%; 26 of 30, 14 of 20 | 99.7% of lines, 97.4% of branches; 29 of 30, 20 of 20 (survivor listed in signoff/pending) | sign-off `--only coverage,mutants`, 1d3c26d | met |
-| Standard cells | corrected estimate 103,400 synthesized, 146,600 after layout | 105,520 synthesized, 148,752 after layout | synthesis and flow, rb3 | over the corrected estimate |
-| SLVT share | at most 25% | 11.9% | `scripts/check_cells.py`, rb3 | met |
-| Utilization over the L | at most 64% | 59.0% | floorplan check, rb3 | met |
-| Frozen floorplan | pins, pin order, outline, macros and taps, M8 to M9 as revision A's | 7 of 7 unchanged | sign-off `frozen` (`make revb-frozen`), rb3 | met |
-| Macros and power grid by DEF | equal to revision A's floorplan | 40 macros and 176,802 supply shapes equal; the comparison's failing test passes | `make revb-def-compare revb-def-compare-test`, rb3 | met |
-| Equivalence of the routed netlist with the patched RTL | proved | equivalent in both steps | `make DESIGN=planet_p2p_revb equiv-final`, rb3 | met |
-| Scan shift, four-state reset | pass | 32 chains of 2,178 bits, no mismatch; no unknown control output over 894 cycles | `scan-sim`, `xprop-sim`, rb3 | met |
-| Hand-off views | check passes | 13,020 arcs a corner within 1.16 ps of the block's timing, 3,237 LEF pins equal to the DEF; the check's failing test passes | `make DESIGN=planet_p2p_revb views views-check-test`, rb3 rebuilt at 3aad4b3 | met |
-| Token return after a long idle stretch; group writes | pass, each with a failing case | 979 checks, 56 of 56 descriptors; 5,994 checks, 256 of 256 words; both failing cases fail | `make revb-idle-return revb-idle-return-test revb-group-write revb-group-write-test`, 3aad4b3 | met |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; sdc, constrained, clocks and exceptions undecided at their 180-minute time-out | `signoff run --record`, rb3 at 3aad4b3 | open |
-| Release 1.1 | `make signoff` with `--release` passes | not run | | open |
+Revision B's power recovery (layout rb3, runs: Revision B power recovery (rb3), and Whole
+sign-off of revision B's recovered layout (rb3)) read 220.30 mW on the window against rb2's
+431.91 mW; its whole sign-off ended with the constraint audits out of time, and rb4 replaces it.
 
 ### Revision B of release 1.0 (`planet_p2p_revb`, layout rb2)
 
@@ -179,12 +205,14 @@ flow against sign-off", which explains the ECO hook that revision B alone uses.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: both revisions side by side. Each runs sign-off of the bench, coverage and mutants, the flow through the routed ECO with its gate, clock figures, the early sign-off of the placed design, cell counts and equivalence of the routed netlist with the RTL; revision B also the DEF comparison with its failing test and the frozen floorplan. |
-| `make final gds picture check` | Revision A's flow to GDS, its picture and the floorplan and flow checks. |
+| `make ci` | The test command, run by `.ci/run`: revisions A1 and B side by side. Each runs sign-off of the bench, coverage and mutants, the flow through the routed ECO with its gate, the DEF comparison and the frozen floorplan, clock figures, the early sign-off of the placed design, cell counts, equivalence of the routed netlist with the RTL, and the tests of our own on its RTL; revision A1 also the port tests' failing run on revision A's RTL, revision B the failing cases of its own tests and of the DEF comparison. |
+| `make reva1` | Revision A1: the patched copy of the sources, synthesis, the flow from revision A's floorplan DEF to GDS, the checks and the DEF comparison. `make DESIGN=planet_p2p_reva1 TARGET` runs any other target for it. |
+| `make final gds picture check` | Revision A's flow to GDS as released, its picture and the floorplan and flow checks. Revisions A1 and B start from its floorplan. |
+| `make DESIGN=... port-tests`, `make port-tests-fail` | The six port cases at `SLOTS` 8 and 56 on a revision's RTL, and on revision A's released RTL, where each must fail on its own check. |
 | `make revb` | Revision B: the patched copy of the sources, synthesis, the flow from revision A's floorplan DEF to GDS, the checks and the DEF comparison. `make DESIGN=planet_p2p_revb TARGET` runs any other target for revision B. |
 | `make views` | Hand-off views of the signed-off database (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC) and their check. |
 | `make density clock-figures` | Cell density of each floorplan region, and the clock tree's insertion delay and skew. |
-| `make signoff` | Both revisions rebuilt to GDS side by side, both whole sign-off runs one after the other and every check of our own; `SIGNOFF_ARGS=--release` adds the release bars, `--record` records the figures. It took 4 h 6 min in the run of release 1.0. |
+| `make signoff` | Revisions A1 and B rebuilt to GDS side by side, both whole sign-off runs one after the other and every check of our own; `SIGNOFF_ARGS=--release` adds the release bars, `--record` records the figures. It took 4 h 6 min for revisions A and B in the run of release 1.0. |
 | `make scan-sim xprop-sim` | Scan shift through every chain and the four-state reset run, on the routed netlist. |
 | `make model` | The two Murphi models (needs the Debian package `rumur`), outside CI. |
 
@@ -198,6 +226,6 @@ KLayout, Verilator and Python 3. `build/` is a link to a cache folder and is nev
   floorplan, with revision B.
 - doc/interface.rst: ports, fields, tables, ordering rules, revision B's egress control,
   registers and resets.
-- doc/integration.rst: hand-off notes for the chip team, both revisions.
+- doc/integration.rst: hand-off notes for the chip team, all revisions.
 - doc/design_review.rst: the review findings and what covers each.
 - runs/: the run table and a record of each run that decided something.
