@@ -467,7 +467,8 @@ port-tests-fail:
 # PATCHED REVISIONS
 # A revision's sources are a copy of rtl/ and tb/ with its patches applied in order, made again
 # when rtl/, tb/ or a patch changes. Its file list names the copy's files from the repository
-# root, as synthesis and the design file read them. $(1): folder of the copy, $(2): patches
+# root, as synthesis and the design file read them; its stamp hashes PATCHED_TREE and the patches.
+# $(1): folder of the copy, $(2): patches
 define patched_sources
 rm -rf $(1)
 mkdir -p $(1)
@@ -480,8 +481,11 @@ sed -E -e '/^[[:space:]]*(\/\/|#|$$)/b' -e 's:^([[:space:]]*)(\+incdir\+)?:\1\2$
 endef
 
 # Both patched revisions are laid out on revision A's floorplan less its standard cells and inner
-# nets, written as DEF by the script of revision B. $(1): design, $(2): its build folder
+# nets, written as DEF by the script of revision B from START_DEF_INPUTS. $(1): design, $(2): its
+# build folder
 REVA_BUILD = build/planet_p2p
+PATCHED_TREE = $(sort $(shell find rtl tb -type f))
+START_DEF_INPUTS = $(REVA_BUILD)/2_floorplan.odb eco/rev_b/start_def.tcl eco/rev_b/settings.tcl flow/settings.tcl
 
 define start_def_run
 @mkdir -p $(2)/logs

@@ -32,7 +32,7 @@ endif
 reva1-sources: $(REVA1_RTL_LIST)
 
 $(REVA1_BUILD)/stamps/sources.sha256: FORCE
-	$(call stamp,sources,patch --version | sed -n 1p,$(sort $(shell find rtl tb -type f)) $(REVA1_PATCH))
+	$(call stamp,sources,patch --version | sed -n 1p,$(PATCHED_TREE) $(REVA1_PATCH))
 
 $(REVA1_RTL_LIST): $(REVA1_BUILD)/stamps/sources.sha256
 	$(call patched_sources,$(REVA1_SOURCES),$(REVA1_PATCH))
@@ -46,8 +46,7 @@ $(REVA1_DESIGN_FILE): $(REVA1_RTL_LIST) scripts/design_json.py
 reva1-start: $(REVA1_START_DEF)
 
 $(REVA1_BUILD)/stamps/start.sha256: FORCE
-	$(call stamp,start,$(PNR_VERSION),$(REVA_BUILD)/2_floorplan.odb eco/rev_b/start_def.tcl \
-		eco/rev_b/settings.tcl flow/settings.tcl)
+	$(call stamp,start,$(PNR_VERSION),$(START_DEF_INPUTS))
 
 $(REVA1_START_DEF): $(REVA1_BUILD)/stamps/start.sha256
 	$(call start_def_run,$(REVA1_DESIGN),$(REVA1_BUILD))

@@ -36,7 +36,7 @@ endif
 revb-sources: $(REVB_RTL_LIST)
 
 $(REVB_BUILD)/stamps/sources.sha256: FORCE
-	$(call stamp,sources,patch --version | sed -n 1p,$(sort $(shell find rtl tb -type f)) $(REVB_PATCHES))
+	$(call stamp,sources,patch --version | sed -n 1p,$(PATCHED_TREE) $(REVB_PATCHES))
 
 $(REVB_RTL_LIST): $(REVB_BUILD)/stamps/sources.sha256
 	$(call patched_sources,$(REVB_SOURCES),$(REVB_PATCHES))
@@ -51,8 +51,7 @@ $(REVB_DESIGN_FILE): $(REVB_RTL_LIST) scripts/design_json.py
 revb-start: $(REVB_START_DEF)
 
 $(REVB_BUILD)/stamps/start.sha256: FORCE
-	$(call stamp,start,$(PNR_VERSION),$(REVA_BUILD)/2_floorplan.odb eco/rev_b/start_def.tcl \
-		eco/rev_b/settings.tcl flow/settings.tcl)
+	$(call stamp,start,$(PNR_VERSION),$(START_DEF_INPUTS))
 
 $(REVB_START_DEF): $(REVB_BUILD)/stamps/start.sha256
 	$(call start_def_run,$(REVB_DESIGN),$(REVB_BUILD))
