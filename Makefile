@@ -362,6 +362,8 @@ signoff-own-checks:
 		"$(REVB_MAKE) -k DFT_DIR=build/dft_revb $(OWN_CHECKS)" "$(PYTHON) scripts/check_cells.py $(REVB_BUILD)/final.def" \
 		"$(MAKE) reva1-def-compare" "$(MAKE) revb-def-compare" "$(MAKE) revb-def-compare-test" \
 		"$(REVA1_MAKE) port-tests" "$(REVB_MAKE) port-tests" "$(MAKE) port-tests-fail" \
+		"$(REVA1_MAKE) survivor-tests" "$(REVB_MAKE) survivor-tests" \
+		"$(REVA1_MAKE) survivor-tests-fail" "$(REVB_MAKE) survivor-tests-fail" \
 		"$(REVA1_MAKE) idle-return" "$(MAKE) revb-idle-return" "$(MAKE) revb-idle-return-test" \
 		"$(MAKE) revb-group-write" "$(MAKE) revb-group-write-test")
 
@@ -463,6 +465,49 @@ port-tests-fail:
 		else echo "WRONG: $$name, SLOTS $$slots: exit $$code, $$others other failed checks"; wrong=$$((wrong + 1)); fi; \
 	done; done; \
 	echo "port tests on revision A's frozen RTL: $$wrong not failing on their own check"; test $$wrong -eq 0
+
+# TESTS OF TWO MUTATION SURVIVORS
+# Two mutants of the sign-off's draw survive its bench: the drain's candidate reload on an append
+# (survivor 93, pipe 1) and a staged resend taken as returned (survivor 95, pipe 4). One case each
+# runs at both SLOTS values on the design's RTL. survivor-tests-fail applies each mutant, as a
+# patch in tests/cases confined to its pipe, to a copy of the design's sources: the case must fail
+# there on its own check.
+SURVIVOR_TEST_DIR = build/survivor_tests/$(DESIGN)
+SURVIVOR_TEST_LIST = tests/survivors/files.f
+SURVIVOR_TEST_CHECKS = drain_append:93:'release order' staged_resend:95:'resend timing'
+SURVIVOR_SOURCES = $(dir $(RTL_LIST))
+
+# $(1): file list of the RTL, $(2): case, $(3): SLOTS
+survivor_test_run = $(call NETLIST_SIM_RUN,tests/survivors,$(SURVIVOR_TEST_LIST),survivors_tb,$(call rtl_sources,$(1)) \
+	$(call sim_parameter,SLOTS,$(3)) +case=$(2))
+
+.PHONY: survivor-tests survivor-tests-fail
+
+survivor-tests: $(RTL_LIST)
+	@mkdir -p $(SURVIVOR_TEST_DIR)
+	@failed=0; for entry in $(SURVIVOR_TEST_CHECKS); do name=$${entry%%:*}; for slots in $(PORT_TEST_SLOTS); do \
+		log=$(SURVIVOR_TEST_DIR)/$$name.$$slots.log; \
+		if $(call survivor_test_run,$(RTL_LIST),$$name,$$slots) > $$log 2>&1 \
+			&& tail -n 1 $$log | grep -qx "SURVIVORS $$name PASSED"; then \
+			echo "passed: $$name, SLOTS $$slots"; \
+		else echo "FAILED: $$name, SLOTS $$slots: $$(grep -m 1 '^FAIL' $$log)"; failed=$$((failed + 1)); fi; \
+	done; done; \
+	echo "survivor tests of $(DESIGN): $$failed failed"; test $$failed -eq 0
+
+survivor-tests-fail: $(RTL_LIST)
+	@wrong=0; for entry in $(SURVIVOR_TEST_CHECKS); do name=$${entry%%:*}; rest=$${entry#*:}; mutant=$${rest%%:*}; \
+		check=$${rest#*:}; copy=$(SURVIVOR_TEST_DIR)/mutant_$$mutant; \
+		rm -rf $$copy; mkdir -p $$copy; cp -r $(SURVIVOR_SOURCES)rtl $$copy/; \
+		patch -d $$copy -p1 --batch --no-backup-if-mismatch < tests/cases/survivor_$$mutant.patch > $$copy/patch.log || \
+			{ echo "WRONG: survivor_$$mutant.patch does not apply"; wrong=$$((wrong + 1)); continue; }; \
+		sed 's:$(SURVIVOR_SOURCES)rtl/:'$$copy'/rtl/:' $(RTL_LIST) > $$copy/rtl.f; \
+		for slots in $(PORT_TEST_SLOTS); do log=$$copy/$$name.$$slots.log; code=0; \
+		$(call survivor_test_run,$$copy/rtl.f,$$name,$$slots) > $$log 2>&1 || code=$$?; \
+		if [ $$code -ne 0 ] && tail -n 1 $$log | grep -qx "SURVIVORS $$name FAILED" && grep -q "^FAIL $$check:" $$log; then \
+			echo "fails on its check: $$name, mutant $$mutant, SLOTS $$slots: $$(grep -m 1 "^FAIL $$check:" $$log | cut -c 1-150)"; \
+		else echo "WRONG: $$name, mutant $$mutant, SLOTS $$slots: exit $$code"; wrong=$$((wrong + 1)); fi; \
+	done; done; \
+	echo "survivor tests on mutants of $(DESIGN): $$wrong not failing on their own check"; test $$wrong -eq 0
 
 # PATCHED REVISIONS
 # A revision's sources are a copy of rtl/ and tb/ with its patches applied in order, made again

@@ -75,10 +75,12 @@ reva1-early: $(REVA1_DESIGN_FILE)
 # Revision A1's part of make ci: bench, coverage and mutants on the patched sources, the flow
 # through the routed ECO with its gate, the DEF comparison, the frozen floorplan, the clock
 # figures, the early sign-off of the placed design, the cell counts, the equivalence of the
-# routed netlist with the patched RTL, the idle return test and the port tests.
+# routed netlist with the patched RTL, the idle return test, the port tests and the tests of two
+# mutation survivors.
 ci-revision-a1: $(REVA1_DESIGN_FILE)
 	$(call run_steps,revision A1,"$(REVA1_MAKE) bench" "$(REVA1_MAKE) mutants" "$(REVA1_MAKE) final check" \
 		"$(MAKE) reva1-def-compare" "$(MAKE) reva1-frozen" "$(REVA1_MAKE) clock-figures" "$(MAKE) reva1-early" \
 		"$(PYTHON) scripts/check_cells.py $(REVA1_BUILD)/synth/$(TOP).v --max-cells 110000" \
 		"$(PYTHON) scripts/check_cells.py $(REVA1_BUILD)/final.def" "$(REVA1_MAKE) equiv-final" \
-		"$(REVA1_MAKE) idle-return" "$(REVA1_MAKE) port-tests" "$(MAKE) port-tests-fail")
+		"$(REVA1_MAKE) idle-return" "$(REVA1_MAKE) port-tests" "$(MAKE) port-tests-fail" \
+		"$(REVA1_MAKE) survivor-tests" "$(REVA1_MAKE) survivor-tests-fail")

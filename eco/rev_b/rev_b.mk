@@ -194,4 +194,5 @@ ci-revision-b: $(REVB_DESIGN_FILE)
 		"$(PYTHON) scripts/check_cells.py $(REVB_BUILD)/synth/$(TOP).v --max-cells 110000" \
 		"$(PYTHON) scripts/check_cells.py $(REVB_BUILD)/final.def" "$(REVB_MAKE) equiv-final" \
 		"$(MAKE) revb-idle-return" "$(MAKE) revb-idle-return-test" \
-		"$(MAKE) revb-group-write" "$(MAKE) revb-group-write-test" "$(REVB_MAKE) port-tests")
+		"$(MAKE) revb-group-write" "$(MAKE) revb-group-write-test" "$(REVB_MAKE) port-tests" \
+		"$(REVB_MAKE) survivor-tests" "$(REVB_MAKE) survivor-tests-fail")
