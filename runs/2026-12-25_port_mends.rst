@@ -227,10 +227,9 @@ within 0.77 ps). It has 142,945 cells, 12.9% SLVT, a mean register arrival of ``
 319.8 ps at SS and a skew of 137.1 ps, whose latest pin is pipe 2's hold-queue read clock at
 416.2 ps behind its BUFx4.
 
-The flow's own check of the same database reports no slew violator, because its extraction
-reads that net lighter than sign-off's, so the routed ECO had nothing to repair. The miss stands
-in signoff/pending as ``planet_p2p_reva1:electrical`` and is the next work on revision A1, with a
-whole sign-off of ra2.
+The flow's own check of the same database reports no slew violator there, so the routed ECO
+had nothing to repair. The first reading, that the flow's extraction sees the net lighter, was
+wrong; the section on ra3 below gives the cause.
 
 Constraint audits
 -----------------
@@ -242,3 +241,98 @@ also ran two flows, simulations and other sign-off runs. In the whole run of ra1
 started at 13:05 and ended by 14:43, and ``sdc`` passed after 7,750 s of the run. The
 configurations of A1 and B have patience 5 (300 minutes), which no run of this session came
 near; rb3's overrun is not explained by them.
+
+Layout ra3
+----------
+
+``net12`` is a buffered copy of ``test_mode``: the port's buffer ``rebuffer7`` feeds
+``rebuffer8``, ``rebuffer11`` and then ``rebuffer12``, a BUFx2 that drives four gates and two
+slew buffers over about 80 by 145 um (55.9 fF of wire). The flow's SDC sets ``test_mode`` to 0 by
+case analysis, and the timer then gives the whole tree no slew: on ra2 it reads 0 ns at
+``rebuffer12/Y`` and 83 ps at its loads, from the wire alone. Sign-off checks the slew of every
+pin in both modes. With the case lifted, the flow's own timer agrees with sign-off::
+
+  max slew (flow timer on ra2, test_mode free)
+  load_slew53507/A                      320.00  390.27  -70.27 (VIOLATED)
+  load_slew53508/A                      320.00  388.64  -68.64 (VIOLATED)
+  rebuffer12/Y                          320.00  378.59  -58.59 (VIOLATED)
+
+Fix (commit 0b0aff4): revision A1's routed-ECO hook extracts the routed design, lifts the case
+on ``test_mode``, repairs slew and load, sets the case again, legalizes only the new and resized
+cells and routes their nets again, before the routed timing repair. On ra3 it resized one cell
+and added one buffer, and the three nets were routed again with no violation. Every stage before
+the routed ECO is byte for byte ra2's, and the gate report of the ECO stage is unchanged
+(setup +11.87 ps, hold +10.02 ps, 13.0% SLVT).
+
+``signoff run signoff/planet_p2p_reva1.toml --only power,ir,slack,electrical`` on ra3 (16 min 51 s):
+
+==========================  ==============================  ==============================
+Figure                      ra2                             ra3
+==========================  ==============================  ==============================
+Max slew                    7 pins over (fail)              pass, 13 of 13
+Sign-off setup, hold        +21.8 ps, +6.2 ps               +21.8 ps, +6.2 ps
+Power on the window         427.07 mW                       427.07 mW
+Static IR drop              2.72% VDD, 2.89% VSS            2.72% VDD, 2.89% VSS
+==========================  ==============================  ==============================
+
+The own checks of ``make signoff`` on ra3 passed: flow check and floorplan check, DEF comparison
+(macros and supply grid equal), equivalence of the routed netlist in both steps, scan shift (32
+chains, 2,012 bits each), the four-state reset run, clock figures (skew 137.1 ps at SS, as
+ra2), the views (13,020 arcs a corner within 0.77 ps) and their failing test. ra3 has 142,946
+cells. The row ``planet_p2p_reva1:electrical`` left signoff/pending.
+
+Views of rb4
+------------
+
+Revision B's views check fails on 30 APB input setup arcs, 14.9 to 15.0 ps above the block's
+own port search at SS and 7.49 to 7.57 ps at FF; every other arc agrees within 1.1 ps. Runs on
+rb4's database at FF, each in a session of its own with the views' SDC:
+
+- The arcs that fail are exactly those whose worst path in the block ends at the APB window's
+  write flag (``u_apb.window_write``). With the cell in front of that flag disabled, the block's
+  worst path moves to the request toggle (303.95 ps) and the model's value follows it to
+  311.52 ps, again 7.57 ps above. Arcs ending at the window target and index registers agree
+  within 0.2 ps, and the data registers within 0.06 ps.
+- Both paths leave ``_154865_`` (an INVx1 driving 17 loads, 75 ps slew) rising and
+  ``rebuffer9303`` (an INVx1 driving 16 loads, 72 ps slew) falling. The paths that pass the same
+  two cells in the other direction agree.
+- A search from ``apb_pwdata[0]`` finds 161 setup checks, all ordinary register checks; none
+  lies above 304.42 ps. The clock gating check of the window gate lies at 242.6 ps.
+- The offset stays 7.2 ps with every derate removed (287.27 against 280.05 ps), with the port
+  delays and input loads removed, and with both corners loaded.
+
+So the model writer's timing of that slow node is the suspect, not the constraints or the
+check. The model errs on the safe side for the top. The row ``revb_views`` in signoff/pending
+stays open; the node could be buffered in a layout of its own, which this session did not do.
+
+Tests of two mutation survivors
+-------------------------------
+
+Survivors 93 (``candidate_valid`` read as 1 in the drain's candidate reload, pipe 1) and 95
+(``resend_returned`` stuck at 1, pipe 4) had no test. tests/survivors, written from the
+specification by someone other than the RTL's author, has one case for each:
+
+- ``drain_append`` repeats a new-path write, its flush token and ten more accesses of the same
+  slot 2 to 5 cycles apart, with the return 1 to 16 cycles later, for 64 rounds, and checks that
+  each slot's descriptors leave once and in order. The mutant keeps the tail's old next pointer
+  when an entry is appended as the drain reads the tail; it shows only where that pointer differs
+  from the new entry (7 of 13 such windows on the correct RTL).
+- ``staged_resend`` loses a token, stalls egress 4 with an unslotted read in its output register
+  until the slot falls due, then releases egress with a delay that grows each round. The resend
+  must leave in the first cycle with nothing else to send. The mutant makes it one cycle late in
+  rounds 1, 3 and 5, which is within the time-out bound, so only that rule catches it.
+
+``make survivor-tests`` passes on revision A1 and on revision B at ``SLOTS`` = 8 and 56.
+``make survivor-tests-fail`` applies each mutant, as a patch in tests/cases confined to its pipe,
+to a copy of the design's sources; each case fails there on its own check, on both revisions::
+
+  FAIL release order: egress1 sent read 154 of source 5 again at edge 2023, after it left at
+  edge 1984; read 164 of source 5 is owed next
+  FAIL resend timing: round 1: slot 2 due since ingress4_ready fell at edge 1292; the unslotted
+  read left egress4 at edge 1296 and the output register was empty at edge 1297, so the staged
+  resend was due to leave at edge 1298, but it left at edge 1299
+
+Both targets run in ``make ci`` and in the own checks of ``make signoff``. The sign-off bench
+does not include them yet, so its mutation check still counts both as survivors; revision B's
+bench already has the twelve runs that sign-off allows. The new testbench repeats the top's port
+list, as the other three own testbenches do.
