@@ -46,5 +46,11 @@ package p2p_test_pkg;
   localparam logic [3:0] HOST_PATH = 4'b0000;
   localparam logic [3:0] PEER_ROUTE = 4'd7;
   localparam logic [3:0] PEER_MAP = 4'd8;
+  localparam logic [3:0] HOST_UNSLOTTED = 4'd2;
+  localparam logic [3:0] HOST_DISABLED = 4'd3;
+
+  localparam logic [1:0] KIND_DESCRIPTOR = 2'b00;
+  localparam logic [1:0] KIND_TOKEN = 2'b01;
+  localparam logic [1:0] KIND_RESEND = 2'b10;
 
 endpackage
