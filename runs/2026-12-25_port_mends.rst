@@ -334,5 +334,7 @@ to a copy of the design's sources; each case fails there on its own check, on bo
 
 Both targets run in ``make ci`` and in the own checks of ``make signoff``. The sign-off bench
 does not include them yet, so its mutation check still counts both as survivors; revision B's
-bench already has the twelve runs that sign-off allows. The new testbench repeats the top's port
-list, as the other three own testbenches do.
+bench already has the twelve runs that sign-off allows. The port-fault and survivor testbenches
+now share one harness (tests/common/p2p_harness.svh: clocks, ports, the top's instance, the
+result record and the APB, command and reset tasks); the idle-return and group-write testbenches
+still have their own copies.
