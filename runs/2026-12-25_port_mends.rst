@@ -338,3 +338,66 @@ bench already has the twelve runs that sign-off allows. The port-fault and survi
 now share one harness (tests/common/p2p_harness.svh: clocks, ports, the top's instance, the
 result record and the APB, command and reset tasks); the idle-return and group-write testbenches
 still have their own copies.
+
+Whole sign-off of ra3
+---------------------
+
+``signoff run signoff/planet_p2p_reva1.toml -j 4 --record`` on ra3 at commit f3017d1 (18:59 to
+20:49, 1 h 50 min, beside other runs): SIGNOFF PASS, 29 passed. runs/signoff.csv holds its 23
+figures. Setup +21.8 ps and hold +6.2 ps (FF), 427.07 mW, IR drop 2.72% (VDD) and 2.89% (VSS),
+DRC 0, bench 15 of 15 at 11.204 G descriptors/s, coverage passed, mutants above both bars with
+survivors 21, 93 and 95, and the four constraint audits within 6,578 s::
+
+  PASS  mutants      2 of 2 items passed, 5656 s
+  PASS  exceptions   3 of 3 items passed, 6575 s
+  PASS  clocks       16 of 16 items passed, 6576 s
+  PASS  constrained  19 of 19 items passed, 6576 s
+  PASS  sdc          23 of 23 items passed, 6578 s
+  SIGNOFF PASS planet_p2p_reva1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A weakness of A1's routed-ECO hook, found after the run: its ``extract_parasitics`` does not reach
+the timer, which keeps the final stage's parasitics until a SPEF is read again. The slew repair
+therefore judged the final stage's wires, which for the test_mode tree are the routed ones; the
+extraction call itself does nothing there. The hook is unchanged, since any edit changes every
+stage stamp of revision A1.
+
+Whole sign-off of rb4
+---------------------
+
+``signoff run signoff/planet_p2p_revb.toml -j 4 --record`` on rb4 (sources of 1e5a86a, run at
+0b0aff4, 17:06 to 18:59): SIGNOFF FAIL, 28 passed, ``clocks`` failed. The four constraint audits
+(``sdc``, ``constrained``, ``exceptions`` and the timing of ``clocks``) finished within the run,
+at 6,538 s. Setup +7.9 ps, hold +5.7 ps at FF, 219.11 mW, IR drop 1.66% (VSS), DRC 0, bench 16
+of 16, coverage 99.7% and 97.5%, mutants 28 of 30 and 18 of 20 (survivors 21, 22, 93, 95)::
+
+  fail port_skew/func/SS/clk: 0.040512 ns (at most 0.0357), g_pipe[7].u_pipe.u_ingress.input_valid$_DFF_P_/CLK
+       at 0.3704, mean 0.3299; 4 of 3195 port registers over
+  fail slew/func/TT: 118.8 ps (at most 60), g_pipe[7].u_pipe.u_slot_state.g_slot[2].generation[6]$_DFF_P_/CLK;
+       1 of 30382 pins over
+
+The four late port registers are the ingress valid and ready registers of pipes 6 and 7, on two
+late leaves of the tree near the notch. The slow clock pin is a generation register of pipe 7
+that placement left 32 um from its clock gate (an ICGx6p67DC that drives eight registers without
+a tree below it), across the corner of pipe 5's route table. Its clock route runs about 150 um
+round the table on M6 and M7, 30.6 fF of wire, for 132 ps of slew at SS where its seven
+neighbours see 71 to 75 ps. runs/signoff.csv keeps the record of the last passing run; this
+run's record was not committed.
+
+Layout rb5
+----------
+
+Revision B's routed-ECO hook gets a clock-pin step ahead of the routed timing repair: a port
+register more than 39 ps late at SS in the flow's timer (on rb4, 46.4 ps there read 40.5 ps in
+sign-off) moves to the nearest ungated leaf within 35 um whose registers are at most
+20 ps late, or else to the net ahead of its own leaf buffer; a register whose clock slew at SS is
+over 100 ps moves beside its clock driver; the changed nets are routed again. Only registers on
+ungated leaves of ``clk`` move between leaves, so that no register changes its clock gate. A first
+limit of 30 ps also moved the ingress registers of pipe 1, which then got 92 ps of clock slew at
+SS on the net above their leaf, so the limit sits above pipe 1's 38 ps, which sign-off passed on
+rb4.
+
+On rb5 the step moved 7 port registers and the one generation register. Every stage before the
+routed ECO is byte for byte rb4's. In the flow's timer the latest port register is 38.4 ps after
+the mean (rb4: 46.4) and no clock pin has over 80 ps of slew at SS (rb4: 131.8). The flow's gate
+after the ECO: setup +10.45 ps, hold +12.10 ps at FF, no router violation. The routed netlist is
+equivalent to the patched RTL with ``scan_en`` at 0.

@@ -342,3 +342,33 @@ flow figures as rc3. The later rows and their records name commits of the presen
      - 0 (router)
      - 98,645 synthesized, 142,945 final, 57.2%
      - Port mends
+   * - Revision A1 ra3 (test_mode tree repaired in the routed ECO)
+     - 0b0aff4
+     - final, GDS, sign-off ``--only power,ir,slack,electrical``: all four passed
+     - +21.8
+     - 0
+     - +6.2
+     - not read
+     - 0 (router)
+     - 98,645 synthesized, 142,946 final, 57.2%
+     - Port mends
+   * - Revision A1 ra3, whole sign-off with ``--record``
+     - f3017d1
+     - whole sign-off: SIGNOFF PASS, 29 passed
+     - +21.8
+     - 0
+     - +6.2
+     - not read
+     - 0 (sign-off DRC)
+     - 98,645 synthesized, 142,946 final
+     - Port mends
+   * - Revision B rb4, whole sign-off with ``--record``
+     - 0b0aff4
+     - whole sign-off: SIGNOFF FAIL, 28 passed, ``clocks`` failed (port skew 40.5 ps, clock slew 118.8 ps at TT)
+     - +7.9
+     - 0
+     - +5.7
+     - not read
+     - 0 (sign-off DRC)
+     - 104,355 synthesized, 145,771 final
+     - Port mends
