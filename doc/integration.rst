@@ -264,7 +264,7 @@ B, FF                    13,020  +0.49 ps (through)    passed
 ================  =====  ======  ====================  ==========================
 
 Both rows of revision B come from its signed-off layout (run rb2). On the mended layouts the check
-passed on ra3 (13,020 arcs a corner within 0.77 ps) and failed on rb4, on 30 APB input setup
+passed on ra3 (13,020 arcs a corner within 0.77 ps) and failed on rb4 and rb5, on 30 APB input setup
 arcs that its models give 15 ps (SS) and 7.6 ps (FF) above the block's own timing, so rb4's views
 are not yet fit for hand-off. These are the arcs whose worst path passes a slow node of the APB
 window decode (an INVx1 with 17 loads at 75 ps of slew, then one with 16 loads) and ends at the

@@ -401,3 +401,20 @@ routed ECO is byte for byte rb4's. In the flow's timer the latest port register 
 the mean (rb4: 46.4) and no clock pin has over 80 ps of slew at SS (rb4: 131.8). The flow's gate
 after the ECO: setup +10.45 ps, hold +12.10 ps at FF, no router violation. The routed netlist is
 equivalent to the patched RTL with ``scan_en`` at 0.
+
+``signoff run signoff/planet_p2p_revb.toml --only clocks,slack,electrical`` on rb5 (1 h 28 min):
+``slack`` (setup +8.8 ps, hold +5.7 ps) and ``electrical`` pass; ``clocks`` passes port skew
+(33.9 ps against 35.7) but fails the clock slew at TT by 0.18 ps on one pin::
+
+  fail slew/func/TT: 60.176 ps (at most 60), g_pipe[6].u_pipe.u_ingress.input_valid$_DFF_P_/CLK;
+       1 of 30382 pins over
+
+Pipe 6's ingress valid and ready registers found no on-time leaf within 35 um and went to the
+net ahead of their own leaf buffer, whose driver (a BUFx12f) stands 31 um away and carries 41 to
+48 fF; the flow's timer reads 70.5 ps of slew there at SS, which is 60.2 ps at TT. The step's
+next version has to bound the slew of the net that it chooses, or size up that net's driver,
+which also drives the late leaves of pipes 6 and 7. Own checks on rb5: flow and floorplan check,
+DEF comparison, equivalence, scan shift (32 chains, 2,074 bits each), the four-state reset run
+and the clock figures (mean register arrival 331.2 ps at SS) pass; the views check fails on the
+same 30 APB arcs as on rb4. The row ``planet_p2p_revb:clocks`` stands in signoff/pending. rb5
+has had no whole run.

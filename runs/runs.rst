@@ -372,3 +372,13 @@ flow figures as rc3. The later rows and their records name commits of the presen
      - 0 (sign-off DRC)
      - 104,355 synthesized, 145,771 final
      - Port mends
+   * - Revision B rb5 (clock-pin step in the routed ECO)
+     - 43f911c
+     - final, GDS, sign-off ``--only clocks,slack,electrical``: ``clocks`` failed (clock slew 60.18 ps at TT, one pin); port skew passed at 33.9 ps
+     - +8.8
+     - 0
+     - +5.7
+     - not read
+     - 0 (router)
+     - 104,355 synthesized, 145,785 final, 58.0%
+     - Port mends

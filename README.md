@@ -11,7 +11,7 @@ matrix for each pipe, which can refuse a shortcut.
 
 ![Routed revision A1](doc/layout_reva1.png)
 
-The picture is revision A1's routed layout (ra2), drawn by `make DESIGN=planet_p2p_reva1
+The picture is revision A1's routed layout (ra3), drawn by `make DESIGN=planet_p2p_reva1
 readme-picture`. Revision B's, on the same floorplan, is doc/layout_revb.png (rb4), and revision
 A's of release 1.0 is doc/layout.png (rc4).
 
@@ -41,32 +41,37 @@ mends them:
   All 12 runs pass on both revisions, and `make port-tests-fail` shows each case failing on
   revision A's released RTL on its own check (runs: Port mends).
 
-**Neither revision is signed off at the current commit.** Figures below come from the sources of
-commit 1e5a86a, the layouts ra2 (commit 80d6173) and rb4, and name their runs. Closed for both
-revisions: the sign-off bench, coverage and mutants, the port tests, setup and hold in sign-off,
-the frozen floorplan, the DEF comparison, equivalence of the routed netlist, scan shift and the
-four-state reset run; and for revision B power and IR drop on the window. Open:
+**Revision A1 is signed off; revision B is not.** The whole sign-off of revision A1's layout
+ra3 passed at commit f3017d1 (SIGNOFF PASS, 29 checks, runs/signoff.csv; runs: Port mends,
+Whole sign-off of ra3). Revision B's whole sign-off of rb4 failed on the clock tree alone, and its
+next layout rb5 has not had a whole run. No release has been made since 1.0. Figures below name
+their runs; the sources are those of commit 1e5a86a. Closed for both revisions: the sign-off
+bench, coverage and mutants, the port tests and the survivor tests, setup and hold, the frozen
+floorplan, the DEF comparison, equivalence of the routed netlist, scan shift and the four-state
+reset run. Open:
 
-- Revision A1: the whole sign-off of its first layout ra1 passed 28 checks, the constraint audits
-  among them, and failed only the static IR drop, 3.51% (VDD) and 3.16% (VSS) against 3%, beside
-  the hold-queue register files of pipes 2 and 1. The memory clock buffers there had become
-  BUFx12f where rc4 had BUFx4, and A1's hooks now hold them to BUFx4. On the resulting layout
-  ra2 the drop is 2.72% and 2.89%, but sign-off finds 7 pins of one net over the slew limit
-  (0.371 ns against 0.32 ns), which the flow's extraction does not show. That miss stands in
-  signoff/pending (`planet_p2p_reva1:electrical`); ra2 has had no whole run.
-- Revision B's whole sign-off has not run on rb4; it needs a session of its own (one whole run
-  at a time, over two hours).
-- Revision B's hand-off views fail their check on 30 APB input setup arcs, where rb4's SS model
-  is 15 ps and its FF model 7.6 ps above the block's own port timing; revision A1's pass with the
-  same scripts. The cause is not yet found (signoff/pending, `revb_views`).
+- Revision B, rb4's whole sign-off (commit 0b0aff4): 28 checks passed, the constraint audits
+  among them; `clocks` failed on four ingress port registers of pipes 6 and 7, 40.5 ps after the
+  port registers' mean against 35.7 ps, and on one register's clock pin at 118.8 ps of slew at TT
+  against 60 ps, 32 um from its clock gate with a 150 um clock route round a route table. A
+  clock-pin step in revision B's routed ECO (commit 43f911c) makes rb5, where port skew passes at
+  33.9 ps but one moved port register's clock slew is 60.18 ps at TT, 0.18 ps over the limit
+  (signoff/pending, `planet_p2p_revb:clocks`). The step must next bound the slew of the net that
+  it chooses. rb5 has had no whole run.
+- Revision B's hand-off views fail their check on 30 APB input setup arcs, where the SS model is
+  15 ps and the FF model 7.6 ps above the block's own port timing, on rb4 and rb5 alike.
+  Every such arc's worst path passes one slow node of the APB window decode and ends at the
+  window's write flag or request toggle; the timing model writer's delay there is the suspect
+  (signoff/pending, `revb_views`). The model errs on the safe side for the top.
 - Mutant survivors, above both bars: 29 of 30 and 18 of 20 on revision A1's sources, 28 of 30
-  and 18 of 20 on revision B's. signoff/pending gives each survivor with its reason; two of
-  them (the drain's candidate reload on an append, a staged resend taken as returned) have no
-  test yet.
-- doc/integration.rst still gives the views, clock and power figures of rc4 and rb2.
+  and 18 of 20 on revision B's. Survivors 93 and 95 are caught by `make survivor-tests`, which is
+  not part of the sign-off bench; revision B's bench already has the twelve runs that sign-off
+  allows (signoff/pending gives each survivor with its reason).
+- Revision A1's routed-ECO hook calls an extraction that does not reach the timer, so its slew
+  repair judged the final stage's wires (runs: Port mends, Whole sign-off of ra3).
 - The constraint audits ran out of their 180 minutes in revision B's whole run of rb3. Both
-  configurations of the mended revisions have patience 5. In this session the function-mode
-  audit of rc4 alone took 1 h 48 min, and ra1's whole run with both audits ended in 2 h 9 min.
+  configurations of the mended revisions have patience 5. In the whole runs of ra3 and rb4 they
+  ended within 6,578 s.
 - The review of the mends left one point open (doc/design_review.rst, Review of the port mends,
   finding 7): the plan and the specification disagree on a table command during a long egress
   stall. It predates the mends.
@@ -76,62 +81,73 @@ four-state reset run; and for revision B power and IR drop on the window. Open:
   later, so its steps wait longer for the pipe to empty.
 - eco/rev_b/4_cts.tcl repeats the tree repair and report lines of flow/4_cts.tcl, and revision
   B's floorplan script repeats revision A's netlist-loading lines, because revision A's flow is
-  frozen and those files are inputs of its stage stamps.
+  frozen and those files are inputs of its stage stamps. The routed-ECO hooks of A1 and B repeat
+  the flow's legalization and rerouting lines. The idle-return and group-write testbenches still
+  repeat the top's port list.
 - Estimates the sign-off rests on are listed in doc/integration.rst: typical-only memory
   views, memories without GDS, and LVS that traces metal to the cells' pins.
 
-CI runs revisions A1 and B side by side (`make ci`). `.ci/run` on a fresh clone of commit 80d6173
-with an empty HOME and no other environment than `PATH` passed in 42 min (revision A1 13 passed,
-revision B 16 passed); the commits after it change only documents, run records, pictures and
-comments of the sign-off configurations.
+CI runs revisions A1 and B side by side (`make ci`). `.ci/run` on a fresh clone of commit 43f911c
+with an empty HOME and no other environment than `PATH` passed in 37 min (revision A1 15 passed,
+revision B 18 passed); the commits after it change only documents, run records and
+signoff/pending.
 
 Figures come from the runs that the tables name, each with its commit in runs/runs.rst; runs/
 holds the run table and a record of each run.
 
-### Revision A1 (`planet_p2p_reva1`, layout ra2)
+### Revision A1 (`planet_p2p_reva1`, layout ra3)
 
-Figures of ra2, built from commit 80d6173 (sources of 1e5a86a, with revision A1's hooks). ra1,
-the first layout of the same sources, passed every check of its whole sign-off but the static IR
-drop (runs: Port mends).
+Figures of ra3, built from commit 0b0aff4 (sources of 1e5a86a, with revision A1's hooks) and
+signed off whole at f3017d1. ra1, the first layout of the same sources, failed only the static IR
+drop, and ra2 only the slew of one net of the test_mode tree (runs: Port mends).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, func | setup slack >= 0 at 714 ps | +21.8 ps | sign-off `--only power,ir,slack,electrical`, ra2 | met |
-| Hold, SS and FF, both modes | >= 0 | +6.2 ps at FF, +26.5 ps at SS | sign-off `--only power,ir,slack,electrical`, ra2 | met |
-| Slew, capacitance, fanout | within Liberty's limits | 7 pins of one net over the slew limit, worst 0.371 ns against 0.32 ns | sign-off `--only power,ir,slack,electrical`, ra2 | not met, in signoff/pending |
-| Power on the sustained window | | 427.07 mW (rc4: 426.35) | sign-off `--only power,ir,slack,electrical`, ra2 | |
-| Static IR drop on the window | 3% | 2.72% VDD, 2.89% VSS (estimate, typical-only memory views; ra1 3.51% and 3.16%) | sign-off `--only power,ir,slack,electrical`, ra2 | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, in 1 h 50 min | `signoff run --record`, ra3 at f3017d1 | met |
+| Core clock, SS 0.63 V 100 C, 5% OCV, func | setup slack >= 0 at 714 ps | +21.8 ps | sign-off, ra3 | met |
+| Hold, SS and FF, both modes | >= 0 | +6.2 ps at FF | sign-off, ra3 | met |
+| Slew, capacitance, fanout | within Liberty's limits | pass (ra2: 7 pins of the test_mode tree over, 0.371 ns against 0.32 ns) | sign-off, ra3 | met |
+| Power on the sustained window | | 427.07 mW (rc4: 426.35) | sign-off, ra3 | |
+| Static IR drop on the window | 3% | 2.72% VDD, 2.89% VSS (estimate, typical-only memory views; ra1 3.51% and 3.16%) | sign-off, ra3 | met |
 | Port faults | each case passes at `SLOTS` 8 and 56 | 12 of 12 | `make DESIGN=planet_p2p_reva1 port-tests`, 1e5a86a | met |
-| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 15 of 15 runs, 11.204 G descriptors/s, first release at most 5 cycles; coverage passed; 29 of 30, 18 of 20 (survivors in signoff/pending) | whole sign-off of ra1, 1e5a86a | met |
-| Standard cells | about 80,000 | 98,645 synthesized, 142,945 final | synthesis and `scripts/check_cells.py`, ra2 | over the estimate, as revision A |
-| SLVT share | at most 25% | 12.9% | `scripts/check_cells.py`, ra2 | met |
-| Utilization over the L | 59% | 57.2% | floorplan check, ra2 | below 59%, the frozen outline of revision A |
-| Frozen floorplan; macros and grid by DEF | as revision A's | 7 of 7; 40 macros and 176,802 supply shapes equal | sign-off `frozen`, `make reva1-def-compare`, ra2 | met |
-| Equivalence of the routed netlist with the patched RTL | proved | equivalent in both steps | `make DESIGN=planet_p2p_reva1 equiv-final`, ra2 | met |
-| Scan shift, four-state reset | pass | 32 chains (longest 942) shifting 2,012 bits, no mismatch; no unknown control output over 894 cycles | `scan-sim`, `xprop-sim`, ra2 | met |
-| Clock tree | | mean register arrival 319.8 ps at SS; skew 137.1 ps, to the hold-queue read clock of pipe 2 at 416.2 ps behind its BUFx4 (rc4: 367.6, 123.0) | `make DESIGN=planet_p2p_reva1 clock-figures`, ra2 | |
-| Hand-off views | check passes | 13,020 arcs a corner within 0.77 ps of the block's timing, 3,237 LEF pins equal to the DEF; the check's failing test passes | `make DESIGN=planet_p2p_reva1 views views-check-test`, ra2 | met |
-| Whole sign-off | SIGNOFF PASS | ra1: SIGNOFF FAIL, 28 passed, `ir` failed; the four constraint audits passed within the run's 2 h 9 min. ra2: not run whole | `signoff run --record` on ra1 at 1e5a86a | open |
+| Survivor tests | each case passes, and fails on its mutant | 4 of 4 pass; 4 of 4 fail on the mutants on their own check | `make DESIGN=planet_p2p_reva1 survivor-tests survivor-tests-fail`, 8064a8a | met |
+| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 15 of 15 runs, 11.204 G descriptors/s, first release at most 5 cycles; coverage passed; 29 of 30, 18 of 20 (survivors in signoff/pending) | sign-off, ra3 | met |
+| Standard cells | about 80,000 | 98,645 synthesized, 142,946 final | synthesis and `scripts/check_cells.py`, ra3 | over the estimate, as revision A |
+| SLVT share | at most 25% | 13.0% | flow gate, ra3 | met |
+| Utilization over the L | 59% | 57.2% | floorplan check, ra3 | below 59%, the frozen outline of revision A |
+| Frozen floorplan; macros and grid by DEF | as revision A's | 7 of 7; 40 macros and 176,802 supply shapes equal | sign-off `frozen`, `make reva1-def-compare`, ra3 | met |
+| Equivalence of the routed netlist with the patched RTL | proved | equivalent in both steps | `make DESIGN=planet_p2p_reva1 equiv-final`, ra3 | met |
+| Scan shift, four-state reset | pass | 32 chains (longest 942) shifting 2,012 bits, no mismatch; no unknown control output over 894 cycles | `scan-sim`, `xprop-sim`, ra3 | met |
+| Clock tree | | mean register arrival 319.8 ps at SS; skew 137.1 ps, to the hold-queue read clock of pipe 2 at 416.2 ps behind its BUFx4 (rc4: 367.6, 123.0) | `make DESIGN=planet_p2p_reva1 clock-figures`, ra3 | |
+| Hand-off views | check passes | 13,020 arcs a corner within 0.77 ps of the block's timing, 3,237 LEF pins equal to the DEF; the check's failing test passes | `make DESIGN=planet_p2p_reva1 views views-check-test`, ra3 | met |
 
-### Revision B (`planet_p2p_revb`, layout rb4)
+### Revision B (`planet_p2p_revb`, layouts rb4 and rb5)
+
+rb4 was built from the sources of 1e5a86a and had a whole sign-off at 0b0aff4. rb5 is rb4 with
+the clock-pin step of commit 43f911c in the routed ECO (every earlier stage is byte for byte rb4's).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, func | setup slack >= 0 at 714 ps | +7.9 ps | sign-off `--only slack,electrical,frozen`, rb4 | met |
-| Hold, SS and FF, both modes | >= 0 | +5.7 ps | sign-off `--only slack,electrical,frozen`, rb4 | met |
+| Whole sign-off | SIGNOFF PASS | rb4: SIGNOFF FAIL, 28 passed, `clocks` failed; rb5: not run whole | `signoff run --record`, rb4 at 0b0aff4 | open |
+| Clock tree | port skew at most 35.7 ps, clock slew at most 60 ps at TT | rb4: 40.5 ps, 118.8 ps; rb5: 33.9 ps, 60.18 ps on one pin | sign-off, rb4; `--only clocks,slack,electrical`, rb5 | not met, in signoff/pending |
+| Core clock, SS 0.63 V 100 C, 5% OCV, func | setup slack >= 0 at 714 ps | rb4 +7.9 ps, rb5 +8.8 ps | sign-off, rb4 and rb5 | met |
+| Hold, SS and FF, both modes | >= 0 | rb4 +5.7 ps, rb5 +5.7 ps | sign-off, rb4 and rb5 | met |
+| Slew, capacitance, fanout | within Liberty's limits | pass | sign-off, rb4 and rb5 | met |
 | Port faults | each case passes at `SLOTS` 8 and 56 | 12 of 12 | `make DESIGN=planet_p2p_revb port-tests`, 1e5a86a | met |
-| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs, 11.204 G descriptors/s; 99.7% of lines, 97.5% of branches; 28 of 30, 18 of 20 (survivors in signoff/pending) | sign-off `--only lock,design,bench,coverage,mutants`, 1e5a86a | met |
-| Standard cells | corrected estimate 103,400 synthesized, 146,600 after layout | 104,355 synthesized, 145,771 final | synthesis and `scripts/check_cells.py`, rb4 | |
-| SLVT share | at most 25% | 12.1% | `scripts/check_cells.py`, rb4 | met |
-| Utilization over the L | at most 64% | 58.0% | floorplan check, rb4 | met |
-| Power on the sustained window | at most 302.3 mW (30% below rb2's 431.91) | 219.11 mW (rb3: 220.30) | sign-off `--only power,ir`, rb4 | met |
-| Static IR drop on the window | 3% | 1.66% on the worse rail (estimate, typical-only memory views) | sign-off `--only power,ir`, rb4 | met |
-| Frozen floorplan; macros and grid by DEF | as revision A's | 7 of 7; 40 macros and 176,802 supply shapes equal | sign-off `frozen`, `make revb-def-compare`, rb4 | met |
+| Survivor tests | each case passes, and fails on its mutant | 4 of 4 pass; 4 of 4 fail on the mutants on their own check | `make DESIGN=planet_p2p_revb survivor-tests survivor-tests-fail`, 8064a8a | met |
+| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs, 11.204 G descriptors/s; 99.7% of lines, 97.5% of branches; 28 of 30, 18 of 20 (survivors in signoff/pending) | sign-off, rb4 | met |
+| Standard cells | corrected estimate 103,400 synthesized, 146,600 after layout | 104,355 synthesized; 145,771 final (rb4), 145,785 (rb5) | synthesis and `scripts/check_cells.py` | |
+| SLVT share | at most 25% | 12.1% | `scripts/check_cells.py`, rb4 and rb5 | met |
+| Utilization over the L | at most 64% | 58.0% | floorplan check, rb4 and rb5 | met |
+| Power on the sustained window | at most 302.3 mW (30% below rb2's 431.91) | 219.11 mW (rb3: 220.30) | sign-off, rb4 | met |
+| Static IR drop on the window | 3% | 1.55% VDD, 1.66% VSS (estimate, typical-only memory views) | sign-off, rb4 | met |
+| DRC, LVS, routing, crossings, constraint audits | pass | pass | sign-off, rb4 | met |
+| Frozen floorplan; macros and grid by DEF | as revision A's | 7 of 7; 40 macros and 176,802 supply shapes equal | sign-off `frozen`, rb4; `make revb-def-compare`, rb4 and rb5 | met |
 | DEF comparison's failing test | fails on a moved macro, a moved strap and a cut-off DEF | all three as expected | `make revb-def-compare-test`, rb4 | met |
-| Equivalence of the routed netlist with the patched RTL | proved | equivalent in both steps | `make DESIGN=planet_p2p_revb equiv-final`, rb4 | met |
-| Scan shift, four-state reset | pass | 32 chains, 2,074 bits each, no mismatch; no unknown control output over 894 cycles | `scan-sim`, `xprop-sim`, rb4 | met |
-| Clock tree | | mean register arrival 331.2 ps at SS, skew 150.2 ps (rb3: 353.7, 165.4) | `make DESIGN=planet_p2p_revb clock-figures`, rb4 | |
-| Whole sign-off | SIGNOFF PASS | not run on rb4 | | open |
+| Equivalence of the routed netlist with the patched RTL | proved | equivalent in both steps | `make DESIGN=planet_p2p_revb equiv-final`, rb4 and rb5 | met |
+| Scan shift, four-state reset | pass | 32 chains, 2,074 bits each, no mismatch; no unknown control output over 894 cycles | `scan-sim`, `xprop-sim`, rb4 and rb5 | met |
+| Clock figures | | mean register arrival 331.2 ps at SS (rb3: 353.7) | `make DESIGN=planet_p2p_revb clock-figures`, rb4 and rb5 | |
+| Hand-off views | check passes | 30 APB input setup arcs 15.0 ps (SS) and 7.6 ps (FF) above the block's timing; every other arc within 1.1 ps | `make DESIGN=planet_p2p_revb views`, rb4 and rb5 | not met, in signoff/pending |
 
 ### Revision A as released (`planet_p2p`, release 1.0, layout rc4)
 
@@ -209,6 +225,7 @@ flow against sign-off", which explains the ECO hook that revision B alone uses.
 | `make reva1` | Revision A1: the patched copy of the sources, synthesis, the flow from revision A's floorplan DEF to GDS, the checks and the DEF comparison. `make DESIGN=planet_p2p_reva1 TARGET` runs any other target for it. |
 | `make final gds picture check` | Revision A's flow to GDS as released, its picture and the floorplan and flow checks. Revisions A1 and B start from its floorplan. |
 | `make DESIGN=... port-tests`, `make port-tests-fail` | The six port cases at `SLOTS` 8 and 56 on a revision's RTL, and on revision A's released RTL, where each must fail on its own check. |
+| `make DESIGN=... survivor-tests survivor-tests-fail` | The cases of mutation survivors 93 and 95 at `SLOTS` 8 and 56 on revision A1's or B's RTL, and on a copy with each mutant applied (tests/cases), where each must fail on its own check. |
 | `make revb` | Revision B: the patched copy of the sources, synthesis, the flow from revision A's floorplan DEF to GDS, the checks and the DEF comparison. `make DESIGN=planet_p2p_revb TARGET` runs any other target for revision B. |
 | `make views` | Hand-off views of the signed-off database (GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC) and their check. |
 | `make density clock-figures` | Cell density of each floorplan region, and the clock tree's insertion delay and skew. |
