@@ -34,7 +34,8 @@ mends them:
   its own configuration with revision A's limits and a `[frozen]` table
   (signoff/planet_p2p_reva1.toml). It replaces revision A. Revision A itself stays as released
   and still builds with `make final`.
-- **Revision B** applies the same patch ahead of its own and was laid out again (rb4). Its
+- **Revision B** applies the same patch ahead of its own and was laid out again (rb4, then rb5
+  with a clock-pin step in its routed ECO). Its
   power recovery of release 1.1's job (rb3) is kept; that release is deferred until the mends
   are signed off.
 - `make port-tests` runs one case for each fault, at `SLOTS` = 8 and 56, on the design's RTL.
@@ -43,7 +44,7 @@ mends them:
 
 **Revision A1 is signed off; revision B is not.** The whole sign-off of revision A1's layout
 ra3 passed at commit f3017d1 (SIGNOFF PASS, 29 checks, runs/signoff.csv; runs: Port mends,
-Whole sign-off of ra3). Revision B's whole sign-off of rb4 failed on the clock tree alone, and its
+Whole sign-off of ra3); it has not yet run with the release bars (`--release`). Revision B's whole sign-off of rb4 failed on the clock tree alone, and its
 next layout rb5 has not had a whole run. No release has been made since 1.0. Figures below name
 their runs; the sources are those of commit 1e5a86a. Closed for both revisions: the sign-off
 bench, coverage and mutants, the port tests and the survivor tests, setup and hold, the frozen
