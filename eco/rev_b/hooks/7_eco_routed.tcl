@@ -135,8 +135,12 @@ foreach pin [all_registers -clock_pins] {
   if {$driver eq ""} {
     continue
   }
-  lassign [$driver getAvgXY] - x y
   set inst [$iterm getInst]
+  # Macros and fixed cells stay where the floorplan put them
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [$driver getAvgXY] - x y
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   set moved_cells([$inst getName]) $inst
