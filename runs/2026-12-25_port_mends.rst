@@ -418,3 +418,12 @@ DEF comparison, equivalence, scan shift (32 chains, 2,074 bits each), the four-s
 and the clock figures (mean register arrival 331.2 ps at SS) pass; the views check fails on the
 same 30 APB arcs as on rb4. The row ``planet_p2p_revb:clocks`` stands in signoff/pending. rb5
 has had no whole run.
+
+A review of the step's diff found that it could have moved a memory, whose clock pin the register
+list includes, had one been over the slew bound. Commit 0767f9c leaves macros and fixed cells in
+place; ``make revb`` at that commit rebuilt rb5 with the same final DEF, netlist and SPEF, and the
+flow check and DEF comparison passed. The step still repeats the flow's legalization and
+rerouting lines, as revision A1's hook does; revision A's routed-ECO script is frozen, and A1's
+hook is part of its signed-off stamps, so no shared procedure replaces them yet. The port-skew
+repair works on the routed tree, where the latencies are known; balancing port registers in
+revision B's tree script would be the more general place for it.

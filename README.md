@@ -55,7 +55,7 @@ reset run. Open:
   among them; `clocks` failed on four ingress port registers of pipes 6 and 7, 40.5 ps after the
   port registers' mean against 35.7 ps, and on one register's clock pin at 118.8 ps of slew at TT
   against 60 ps, 32 um from its clock gate with a 150 um clock route round a route table. A
-  clock-pin step in revision B's routed ECO (commit 43f911c) makes rb5, where port skew passes at
+  clock-pin step in revision B's routed ECO (commits 43f911c and 0767f9c) makes rb5, where port skew passes at
   33.9 ps but one moved port register's clock slew is 60.18 ps at TT, 0.18 ps over the limit
   (signoff/pending, `planet_p2p_revb:clocks`). The step must next bound the slew of the net that
   it chooses. rb5 has had no whole run.
@@ -88,8 +88,8 @@ reset run. Open:
 - Estimates the sign-off rests on are listed in doc/integration.rst: typical-only memory
   views, memories without GDS, and LVS that traces metal to the cells' pins.
 
-CI runs revisions A1 and B side by side (`make ci`). `.ci/run` on a fresh clone of commit 43f911c
-with an empty HOME and no other environment than `PATH` passed in 37 min (revision A1 15 passed,
+CI runs revisions A1 and B side by side (`make ci`). `.ci/run` on a fresh clone of commit 0767f9c
+with an empty HOME and no other environment than `PATH` passed in 35 min (revision A1 15 passed,
 revision B 18 passed); the commits after it change only documents, run records and
 signoff/pending.
 
