@@ -1,5 +1,5 @@
-Port mends: revision A1 (ra1, ra2) and revision B (rb4)
-=======================================================
+Port mends: revision A1 (ra1 to ra3) and revision B (rb4 to rb6)
+================================================================
 
 Six faults at the ports were found by simulation in revision A's RTL and in revision B's patched
 copy. This record covers the tests that show them, the mend, the layouts built from it and the
@@ -427,3 +427,84 @@ rerouting lines, as revision A1's hook does; revision A's routed-ECO script is f
 hook is part of its signed-off stamps, so no shared procedure replaces them yet. The port-skew
 repair works on the routed tree, where the latencies are known; balancing port registers in
 revision B's tree script would be the more general place for it.
+
+Layout rb6
+----------
+
+rb5's clock-pin step took the nearest on-time leaf without looking at its slew. In rb5's final
+parasitics that leaf (clknet_leaf_143_clk, a BUFx12f driving ten pins, five of them leaf buffers
+of pipes 5 to 7) already gave its far pins 64 to 72 ps at SS before the register joined it. The
+late port registers of pipes 6 and 7 sit one level below such nets, behind a second leaf buffer
+(a BUFx4 and a BUFx8), which makes them 46 to 52 ps late in the flow's timer.
+
+Four builds of revision B in this session, each about 7 min at 8 threads, the last at commit
+771b661; each changed only the step below:
+
+============================================  ==============================================
+Step                                          Result in the hook's log (flow's timer, SS)
+============================================  ==============================================
+Leaf moves with a slew bound of 62 ps         pipe 7's input valid register went to a leaf
+                                              at 61.9 ps (66.2 ps in the routed parasitics);
+                                              three ingress registers of pipes 6 and 7 found
+                                              no net within the bound and stayed 46 to 52 ps
+                                              late
+Bound 56 ps; a clock buffer of the leaf       the buffers, driven from clknet_leaf_60_clk,
+buffer's master for each late group, placed   put both groups within 10 ps of the mean, but
+beside its registers                          their 60 and 80 um input wires slowed that net,
+                                              and u_token's capture registers below it came
+                                              47 ps late
+The buffer beside the driver of its source    pipe 6's group within 10 ps; pipe 7's BUFx8
+net                                           gave 61.5 ps of slew and was taken out, so its
+                                              two registers stayed late (latest port register
+                                              41.6 ps after the mean)
+A BUFx12f where the leaf buffer's master      rb6: both groups buffered (BUFx12f from
+misses the bounds, and the leaf moves run     clknet_leaf_143_clk for pipe 6, 26.3 ps late;
+again after the buffers                       from clknet_leaf_60_clk for pipe 7, 1.2 ps
+                                              early); seven capture registers of u_token
+                                              moved to clknet_leaf_306_clk in the two passes
+============================================  ==============================================
+
+rb6 in its final parasitics (flow's timer, SS): port registers 12.8 ps before to 37.9 ps after
+the mean of 352.1 ps (rb5: 38.4 ps after), the latest being pipe 1's ingress valid register,
+which the step leaves as it was in rb4 and rb5; the highest register clock slew 48.8 ps (rb5:
+70.5 ps). The flow's gate after the ECO: setup +11.12 ps, hold +12.11 ps at FF, no router
+violation; 145,789 standard cells, 12.1% SLVT, 58.0% utilization. Own checks on rb6: flow and
+floorplan check, DEF comparison, equivalence of the routed netlist with the patched RTL
+(``scan_en`` at 0), scan shift (32 chains, 2,074 bits each), the four-state reset run and the
+clock figures (mean register arrival 331.2 ps at SS) pass; the views check fails on the same 30
+APB arcs as on rb4 and rb5, +15.0 ps at SS and +7.57 ps at FF.
+
+Views trial on rb5
+------------------
+
+On a copy of rb5's database, the APB decode inverter _154865_ (INVx1, 17 loads) and the inverter
+after it, rebuffer9303 (INVx1, 16 loads), were sized to INVx3 with no other change and rb5's
+SPEF, and the slow model and the block's port timing were written again with the project's
+scripts. The failing arcs at SS read 9.2 to 9.8 ps above the block's timing (15.0 ps before).
+The offset thus follows the drive of that node but does not vanish; the model writer's own
+debugging output could not be switched on in this build. The row ``revb_views`` stays in
+signoff/pending.
+
+Whole sign-off of rb6
+---------------------
+
+``signoff run signoff/planet_p2p_revb.toml -j 4 --record`` on rb6 at commit e653969 (1 h 56 min)
+ended SIGNOFF FAIL with 28 passed. ``clocks`` passed every figure and failed on one item alone::
+
+  fail pending/*: nothing fails under the pending row planet_p2p_revb:clocks: remove the row
+
+Commit ed97576 removed that row, and the same command at ed97576 (1 h 49 min) ended::
+
+  PASS  clocks       16 of 16 items passed, 6068 s
+  PASS  mutants      2 of 2 items passed, 6509 s
+  SIGNOFF PASS planet_p2p_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its clock items (the same in both runs): port skew of ``clk`` 33.9 ps at SS (at most 35.7), at
+u_token's capture register 5, 25.0 ps at TT and 22.8 ps at FF; clock slew 37.1 ps at TT (at most
+60), at pipe 7's ingress ready register, which now hangs on its port clock buffer. Setup +8.8 ps
+at SS, hold +5.7 ps at FF, worst data slew 0.300 ns against 0.32, 219.16 mW on the sustained
+window, static IR drop 1.55% (VDD) and 1.66% (VSS), no DRC violation, mutants 28 of 30 and 18 of
+20 with survivors 21, 22, 93 and 95 as on rb4. The bench's figures are those of ra3's run: 16 of
+16 runs, 11.204 G descriptors/s, 9.625 in the window with path changes, largest unheld latency
+10 cycles with a latency excess of 2. runs/signoff.csv holds this run's record. The release bars
+(``--release``) were not run.

@@ -382,3 +382,33 @@ flow figures as rc3. The later rows and their records name commits of the presen
      - 0 (router)
      - 104,355 synthesized, 145,785 final, 58.0%
      - Port mends
+   * - Revision B rb6 (clock-pin step with slew bound and port clock buffers)
+     - 771b661
+     - final, GDS, own checks (views fail as on rb4)
+     - +11.1 (flow)
+     - 0
+     - +12.1 (flow, FF)
+     - not read
+     - 0 (router)
+     - 104,355 synthesized, 145,789 final, 58.0%
+     - Port mends
+   * - Revision B rb6, whole sign-off with ``--record``
+     - e653969
+     - whole sign-off: SIGNOFF FAIL, 28 passed; ``clocks`` passed every figure (port skew 33.9 ps, clock slew 37.1 ps at TT) and failed only on the stale pending row ``planet_p2p_revb:clocks``
+     - +8.8
+     - 0
+     - +5.7
+     - not read
+     - 0 (sign-off DRC)
+     - 104,355 synthesized, 145,789 final
+     - Port mends
+   * - Revision B rb6, whole sign-off with ``--record``, stale pending row removed
+     - ed97576
+     - whole sign-off: SIGNOFF PASS, 29 passed (port skew 33.9 ps, clock slew 37.1 ps at TT)
+     - +8.8
+     - 0
+     - +5.7
+     - not read
+     - 0 (sign-off DRC)
+     - 104,355 synthesized, 145,789 final
+     - Port mends
