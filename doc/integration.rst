@@ -108,13 +108,13 @@ Every port is timed against the mean clock arrival at the block's registers, wit
 driver and 5 fF of load. The chip's clock tree should therefore deliver ``clk`` and ``pclk`` at
 the block's pins early by the insertion delays below, so that the block's mean register arrival
 lines up with the chip's. The figures come from ``make clock-figures`` on each layout, with the
-extracted wires: rc4 and rb2 of release 1.0, and ra3 and rb4 of the mended revisions. The skew
+extracted wires: rc4 and rb2 of release 1.0, and ra3 and rb6 of the mended revisions. The skew
 is between the earliest and the latest clock pin, memories included.
 
 ========  ========  ==============  ==============  ==============  ==============
-Clock     Corner    A (rc4)         B (rb2)         A1 (ra3)        B (rb4)
+Clock     Corner    A (rc4)         B (rb2)         A1 (ra3)        B (rb6)
 ========  ========  ==============  ==============  ==============  ==============
-clk       SS        367.6, 123.0    313.4, 112.3    319.8, 137.1    331.2, 150.2
+clk       SS        367.6, 123.0    313.4, 112.3    319.8, 137.1    331.2, 156.8
 clk       FF        237.7, 91.1     204.7, 80.6     213.4, 83.4     213.8, 97.0
 pclk      SS        187.1, 30.2     192.0, 30.4     186.9, 30.5     195.2, 32.5
 pclk      FF        123.4, 22.2     124.2, 21.8     123.2, 21.7     126.7, 22.5
@@ -131,7 +131,7 @@ Power is judged on the sustained part of the bench's workload run, between its s
 marks, where every pipe takes a descriptor each cycle. At 714 ps and sign-off's corner it is
 426.35 mW for revision A (rc4) and 431.91 mW for revision B of release 1.0 (rb2). Over the whole
 run, which is mostly set-up and idle, the same layouts read 405.4 and 408.4 mW. On the mended layouts
-sign-off reads 427.07 mW for revision A1 (ra3) and 219.11 mW for revision B (rb4), whose clock
+sign-off reads 427.07 mW for revision A1 (ra3) and 219.16 mW for revision B (rb6), whose clock
 gating of the memories is that of the power recovery described below.
 
 The memories take 324.3 mW of revision A's figure in two parts. Their Liberty views carry
@@ -146,7 +146,7 @@ feed them, is 2.33% (VDD) and 2.39% (VSS) on revision A and 2.25% and 2.45% on r
 3% limit of each rail. Drops of the levels add, so the chip's grid and bumps have what is left
 of the 3% at the block's M9 pins: 0.67 points of VDD and 0.61 of VSS with revision A, 0.75 and
 0.55 with rb2. Both figures rest on typical-only memory views, so they are estimates. On ra3 the drop is
-2.72% (VDD) and 2.89% (VSS), and on rb4 1.66% on the worse rail. ra3's margin is held by the
+2.72% (VDD) and 2.89% (VSS), and on rb6 1.55% and 1.66%. ra3's margin is held by the
 size of the hold queue's memory clock buffers, which stand beside the register files' supply
 pins: with BUFx12f there, its first layout ra1 read 3.51% and 3.16%.
 
@@ -264,9 +264,9 @@ B, FF                    13,020  +0.49 ps (through)    passed
 ================  =====  ======  ====================  ==========================
 
 Both rows of revision B come from its signed-off layout (run rb2). On the mended layouts the check
-passed on ra3 (13,020 arcs a corner within 0.77 ps) and failed on rb4 and rb5, on 30 APB input setup
-arcs that its models give 15 ps (SS) and 7.6 ps (FF) above the block's own timing, so rb4's views
-are not yet fit for hand-off. These are the arcs whose worst path passes a slow node of the APB
+passed on ra3 (13,020 arcs a corner within 0.77 ps) and failed on rb4, rb5 and rb6, on 30 APB input
+setup arcs that its models give 15 ps (SS) and 7.6 ps (FF) above the block's own timing, so rb6's
+views are not yet fit for hand-off. These are the arcs whose worst path passes a slow node of the APB
 window decode (an INVx1 with 17 loads at 75 ps of slew, then one with 16 loads) and ends at the
 window's write flag or request toggle. The model is pessimistic there, so a top that reads it is
 safe on those inputs, whose setup takes about 0.6 ns of the 10 ns ``pclk`` period. ``make

@@ -12,7 +12,7 @@ matrix for each pipe, which can refuse a shortcut.
 ![Routed revision A1](doc/layout_reva1.png)
 
 The picture is revision A1's routed layout (ra3), drawn by `make DESIGN=planet_p2p_reva1
-readme-picture`. Revision B's, on the same floorplan, is doc/layout_revb.png (rb4), and revision
+readme-picture`. Revision B's, on the same floorplan, is doc/layout_revb.png (rb6), and revision
 A's of release 1.0 is doc/layout.png (rc4).
 
 ## Status
@@ -34,36 +34,33 @@ mends them:
   its own configuration with revision A's limits and a `[frozen]` table
   (signoff/planet_p2p_reva1.toml). It replaces revision A. Revision A itself stays as released
   and still builds with `make final`.
-- **Revision B** applies the same patch ahead of its own and was laid out again (rb4, then rb5
-  with a clock-pin step in its routed ECO). Its
+- **Revision B** applies the same patch ahead of its own and was laid out again (rb4; rb5 and
+  rb6 add a clock-pin step to its routed ECO). Its
   power recovery of release 1.1's job (rb3) is kept; that release is deferred until the mends
   are signed off.
 - `make port-tests` runs one case for each fault, at `SLOTS` = 8 and 56, on the design's RTL.
   All 12 runs pass on both revisions, and `make port-tests-fail` shows each case failing on
   revision A's released RTL on its own check (runs: Port mends).
 
-**Revision A1 is signed off; revision B is not.** The whole sign-off of revision A1's layout
-ra3 passed at commit f3017d1 (SIGNOFF PASS, 29 checks, runs/signoff.csv; runs: Port mends,
-Whole sign-off of ra3); it has not yet run with the release bars (`--release`). Revision B's whole sign-off of rb4 failed on the clock tree alone, and its
-next layout rb5 has not had a whole run. No release has been made since 1.0. Figures below name
-their runs; the sources are those of commit 1e5a86a. Closed for both revisions: the sign-off
-bench, coverage and mutants, the port tests and the survivor tests, setup and hold, the frozen
-floorplan, the DEF comparison, equivalence of the routed netlist, scan shift and the four-state
-reset run. Open:
+**Revision A1 and revision B are signed off.** The whole sign-off of revision A1's layout ra3
+passed at commit f3017d1 (SIGNOFF PASS, 29 checks; runs: Port mends, Whole sign-off of ra3), and
+that of revision B's layout rb6 at commit ed97576 (SIGNOFF PASS, 29 checks; runs: Port mends,
+Whole sign-off of rb6); runs/signoff.csv holds the figures of both. Neither has run with the
+release bars (`--release`), and no release has been made since 1.0. Figures below name their
+runs; the sources are those of commit 1e5a86a. Closed for both revisions: the sign-off bench,
+coverage and mutants, the port tests and the survivor tests, setup and hold, the clock tree, the
+frozen floorplan, the DEF comparison, equivalence of the routed netlist, scan shift and the
+four-state reset run. Open:
 
-- Revision B, rb4's whole sign-off (commit 0b0aff4): 28 checks passed, the constraint audits
-  among them; `clocks` failed on four ingress port registers of pipes 6 and 7, 40.5 ps after the
-  port registers' mean against 35.7 ps, and on one register's clock pin at 118.8 ps of slew at TT
-  against 60 ps, 32 um from its clock gate with a 150 um clock route round a route table. A
-  clock-pin step in revision B's routed ECO (commits 43f911c and 0767f9c) makes rb5, where port skew passes at
-  33.9 ps but one moved port register's clock slew is 60.18 ps at TT, 0.18 ps over the limit
-  (signoff/pending, `planet_p2p_revb:clocks`). The step must next bound the slew of the net that
-  it chooses. rb5 has had no whole run.
+- The release bars: `make signoff SIGNOFF_ARGS=--release` on a fresh clone has not been run for
+  the mended revisions, so issue 19 stays open and no release carries the mends yet.
 - Revision B's hand-off views fail their check on 30 APB input setup arcs, where the SS model is
-  15 ps and the FF model 7.6 ps above the block's own port timing, on rb4 and rb5 alike.
+  15 ps and the FF model 7.6 ps above the block's own port timing, on rb4, rb5 and rb6 alike.
   Every such arc's worst path passes one slow node of the APB window decode and ends at the
   window's write flag or request toggle; the timing model writer's delay there is the suspect
-  (signoff/pending, `revb_views`). The model errs on the safe side for the top.
+  (signoff/pending, `revb_views`). With that node's two inverters sized from x1 to x3 on a copy
+  of rb5, the offset at SS fell to 9.2 to 9.8 ps but stayed (runs: Port mends, Views trial on
+  rb5). The model errs on the safe side for the top.
 - Mutant survivors, above both bars: 29 of 30 and 18 of 20 on revision A1's sources, 28 of 30
   and 18 of 20 on revision B's. Survivors 93 and 95 are caught by `make survivor-tests`, which is
   not part of the sign-off bench; revision B's bench already has the twelve runs that sign-off
@@ -71,8 +68,8 @@ reset run. Open:
 - Revision A1's routed-ECO hook calls an extraction that does not reach the timer, so its slew
   repair judged the final stage's wires (runs: Port mends, Whole sign-off of ra3).
 - The constraint audits ran out of their 180 minutes in revision B's whole run of rb3. Both
-  configurations of the mended revisions have patience 5. In the whole runs of ra3 and rb4 they
-  ended within 6,578 s.
+  configurations of the mended revisions have patience 5. In the whole runs of ra3, rb4 and rb6
+  they ended within 6,628 s.
 - The review of the mends left one point open (doc/design_review.rst, Review of the port mends,
   finding 7): the plan and the specification disagree on a table command during a long egress
   stall. It predates the mends.
@@ -88,8 +85,8 @@ reset run. Open:
 - Estimates the sign-off rests on are listed in doc/integration.rst: typical-only memory
   views, memories without GDS, and LVS that traces metal to the cells' pins.
 
-CI runs revisions A1 and B side by side (`make ci`). `.ci/run` on a fresh clone of commit 0767f9c
-with an empty HOME and no other environment than `PATH` passed in 35 min (revision A1 15 passed,
+CI runs revisions A1 and B side by side (`make ci`). `.ci/run` on a fresh clone of commit e653969
+with an empty HOME and no other environment than `PATH` passed in 39 min (revision A1 15 passed,
 revision B 18 passed); the commits after it change only documents, run records and
 signoff/pending.
 
@@ -122,33 +119,35 @@ drop, and ra2 only the slew of one net of the test_mode tree (runs: Port mends).
 | Clock tree | | mean register arrival 319.8 ps at SS; skew 137.1 ps, to the hold-queue read clock of pipe 2 at 416.2 ps behind its BUFx4 (rc4: 367.6, 123.0) | `make DESIGN=planet_p2p_reva1 clock-figures`, ra3 | |
 | Hand-off views | check passes | 13,020 arcs a corner within 0.77 ps of the block's timing, 3,237 LEF pins equal to the DEF; the check's failing test passes | `make DESIGN=planet_p2p_reva1 views views-check-test`, ra3 | met |
 
-### Revision B (`planet_p2p_revb`, layouts rb4 and rb5)
+### Revision B (`planet_p2p_revb`, layout rb6)
 
-rb4 was built from the sources of 1e5a86a and had a whole sign-off at 0b0aff4. rb5 is rb4 with
-the clock-pin step of commit 43f911c in the routed ECO (every earlier stage is byte for byte rb4's).
+rb4 was built from the sources of 1e5a86a and had a whole sign-off at 0b0aff4, which failed on
+the clock tree alone. rb5 and rb6 add a clock-pin step to the routed ECO (commits 43f911c,
+0767f9c and 771b661); rb6 is the layout that `make revb` builds from this tree, and its whole
+sign-off ran at ed97576 (runs: Port mends, Layout rb6 and Whole sign-off of rb6).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | rb4: SIGNOFF FAIL, 28 passed, `clocks` failed; rb5: not run whole | `signoff run --record`, rb4 at 0b0aff4 | open |
-| Clock tree | port skew at most 35.7 ps, clock slew at most 60 ps at TT | rb4: 40.5 ps, 118.8 ps; rb5: 33.9 ps, 60.18 ps on one pin | sign-off, rb4; `--only clocks,slack,electrical`, rb5 | not met, in signoff/pending |
-| Core clock, SS 0.63 V 100 C, 5% OCV, func | setup slack >= 0 at 714 ps | rb4 +7.9 ps, rb5 +8.8 ps | sign-off, rb4 and rb5 | met |
-| Hold, SS and FF, both modes | >= 0 | rb4 +5.7 ps, rb5 +5.7 ps | sign-off, rb4 and rb5 | met |
-| Slew, capacitance, fanout | within Liberty's limits | pass | sign-off, rb4 and rb5 | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (rb4: SIGNOFF FAIL on `clocks`) | `signoff run --record`, rb6 at ed97576 | met |
+| Clock tree | port skew at most 35.7 ps, clock slew at most 60 ps at TT | 33.9 ps (SS), 37.1 ps (rb4: 40.5 ps, 118.8 ps; rb5: 33.9 ps, 60.18 ps) | sign-off, rb6 | met |
+| Core clock, SS 0.63 V 100 C, 5% OCV, func | setup slack >= 0 at 714 ps | +8.8 ps | sign-off, rb6 | met |
+| Hold, SS and FF, both modes | >= 0 | +5.7 ps | sign-off, rb6 | met |
+| Slew, capacitance, fanout | within Liberty's limits | pass; worst slew 0.300 ns against 0.32 | sign-off, rb6 | met |
 | Port faults | each case passes at `SLOTS` 8 and 56 | 12 of 12 | `make DESIGN=planet_p2p_revb port-tests`, 1e5a86a | met |
 | Survivor tests | each case passes, and fails on its mutant | 4 of 4 pass; 4 of 4 fail on the mutants on their own check | `make DESIGN=planet_p2p_revb survivor-tests survivor-tests-fail`, 8064a8a | met |
-| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs, 11.204 G descriptors/s; 99.7% of lines, 97.5% of branches; 28 of 30, 18 of 20 (survivors in signoff/pending) | sign-off, rb4 | met |
-| Standard cells | corrected estimate 103,400 synthesized, 146,600 after layout | 104,355 synthesized; 145,771 final (rb4), 145,785 (rb5) | synthesis and `scripts/check_cells.py` | |
-| SLVT share | at most 25% | 12.1% | `scripts/check_cells.py`, rb4 and rb5 | met |
-| Utilization over the L | at most 64% | 58.0% | floorplan check, rb4 and rb5 | met |
-| Power on the sustained window | at most 302.3 mW (30% below rb2's 431.91) | 219.11 mW (rb3: 220.30) | sign-off, rb4 | met |
-| Static IR drop on the window | 3% | 1.55% VDD, 1.66% VSS (estimate, typical-only memory views) | sign-off, rb4 | met |
-| DRC, LVS, routing, crossings, constraint audits | pass | pass | sign-off, rb4 | met |
-| Frozen floorplan; macros and grid by DEF | as revision A's | 7 of 7; 40 macros and 176,802 supply shapes equal | sign-off `frozen`, rb4; `make revb-def-compare`, rb4 and rb5 | met |
+| Bench, coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | 16 of 16 runs, 11.204 G descriptors/s; 99.7% of lines, 97.5% of branches; 28 of 30, 18 of 20 (survivors in signoff/pending) | sign-off, rb6 | met |
+| Standard cells | corrected estimate 103,400 synthesized, 146,600 after layout | 104,355 synthesized; 145,789 final | synthesis and `scripts/check_cells.py`, rb6 | |
+| SLVT share | at most 25% | 12.1% | `scripts/check_cells.py`, rb6 | met |
+| Utilization over the L | at most 64% | 58.0% | floorplan check, rb6 | met |
+| Power on the sustained window | at most 302.3 mW (30% below rb2's 431.91) | 219.16 mW (rb4: 219.11) | sign-off, rb6 | met |
+| Static IR drop on the window | 3% | 1.55% VDD, 1.66% VSS (estimate, typical-only memory views) | sign-off, rb6 | met |
+| DRC, LVS, routing, crossings, constraint audits | pass | pass | sign-off, rb6 | met |
+| Frozen floorplan; macros and grid by DEF | as revision A's | 7 of 7; 40 macros and 176,802 supply shapes equal | sign-off `frozen` and `make revb-def-compare`, rb6 | met |
 | DEF comparison's failing test | fails on a moved macro, a moved strap and a cut-off DEF | all three as expected | `make revb-def-compare-test`, rb4 | met |
-| Equivalence of the routed netlist with the patched RTL | proved | equivalent in both steps | `make DESIGN=planet_p2p_revb equiv-final`, rb4 and rb5 | met |
-| Scan shift, four-state reset | pass | 32 chains, 2,074 bits each, no mismatch; no unknown control output over 894 cycles | `scan-sim`, `xprop-sim`, rb4 and rb5 | met |
-| Clock figures | | mean register arrival 331.2 ps at SS (rb3: 353.7) | `make DESIGN=planet_p2p_revb clock-figures`, rb4 and rb5 | |
-| Hand-off views | check passes | 30 APB input setup arcs 15.0 ps (SS) and 7.6 ps (FF) above the block's timing; every other arc within 1.1 ps | `make DESIGN=planet_p2p_revb views`, rb4 and rb5 | not met, in signoff/pending |
+| Equivalence of the routed netlist with the patched RTL | proved | equivalent in both steps | `make DESIGN=planet_p2p_revb equiv-final`, rb6 | met |
+| Scan shift, four-state reset | pass | 32 chains, 2,074 bits each, no mismatch; no unknown control output over 894 cycles | `scan-sim`, `xprop-sim`, rb6 | met |
+| Clock figures | | mean register arrival 331.2 ps at SS (rb3: 353.7) | `make DESIGN=planet_p2p_revb clock-figures`, rb6 | |
+| Hand-off views | check passes | 30 APB input setup arcs 15.0 ps (SS) and 7.6 ps (FF) above the block's timing; the other setup arcs within the check's 5 ps, and the arcs of every other kind within 1.1 ps | `make DESIGN=planet_p2p_revb views`, rb6 | not met, in signoff/pending |
 
 ### Revision A as released (`planet_p2p`, release 1.0, layout rc4)
 
