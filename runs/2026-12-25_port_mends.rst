@@ -432,8 +432,8 @@ Layout rb6
 ----------
 
 rb5's clock-pin step took the nearest on-time leaf without looking at its slew. In rb5's final
-parasitics that leaf (clknet_leaf_143_clk, a BUFx12f driving ten pins, five of them leaf buffers
-of pipes 5 to 7) already gave its far pins 64 to 72 ps at SS before the register joined it. The
+parasitics that leaf (clknet_leaf_143_clk, a BUFx12f driving ten pins, five of them leaf
+buffers) already gave its pins 55 to 91 ps at SS before the register joined it. The
 late port registers of pipes 6 and 7 sit one level below such nets, behind a second leaf buffer
 (a BUFx4 and a BUFx8), which makes them 46 to 52 ps late in the flow's timer.
 
@@ -449,11 +449,11 @@ Leaf moves with a slew bound of 62 ps         pipe 7's input valid register went
                                               no net within the bound and stayed 46 to 52 ps
                                               late
 Bound 56 ps; a clock buffer of the leaf       the buffers, driven from clknet_leaf_60_clk,
-buffer's master for each late group, placed   put both groups within 10 ps of the mean, but
-beside its registers                          their 60 and 80 um input wires slowed that net,
+buffer's master for each late group, placed   put the groups 2.8 and 19.5 ps after the mean,
+beside its registers                          but their 60 and 80 um input wires slowed that net,
                                               and u_token's capture registers below it came
                                               47 ps late
-The buffer beside the driver of its source    pipe 6's group within 10 ps; pipe 7's BUFx8
+The buffer beside the driver of its source    pipe 6's group 9.8 ps late; pipe 7's BUFx8
 net                                           gave 61.5 ps of slew and was taken out, so its
                                               two registers stayed late (latest port register
                                               41.6 ps after the mean)
